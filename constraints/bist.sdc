@@ -20,6 +20,8 @@ set_case_analysis 1 [register_output u_core.u_bist.bist_en*]
 # The pads carry the core's outputs, not the boundary register's.
 set_case_analysis 0 [register_output u_core.u_tap.extest*]
 
+source constraints/scan_idle.sdc
+
 set budgeted_ports {}
 set held_ports {}
 source constraints/unbudgeted.sdc

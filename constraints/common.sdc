@@ -14,6 +14,11 @@ proc register_output {pattern} {
   return [get_pins -of_objects $registers -filter "direction == output"]
 }
 
+# clock tree latency, once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -41,7 +46,11 @@ set_false_path -hold -to $first_stages
 set tap_data [get_pins -of_objects [all_registers -cells -clock tck] -filter "name == D"]
 
 # Bounded like a synchronizer input, because a sample is taken at an
-# arbitrary point of the functional clocks.
+# arbitrary point of the functional clocks. The bound covers the core
+# and line registers, the two clock pads, which are sampled too, and in
+# the functional mode the line input pins, whose budget then counts from
+# line_clk_i at the pin. Without it the pads would be timed against TCK
+# on two edges 0.14 ns apart.
 set_max_delay -ignore_clock_latency 9.645 -from [get_clocks {core_clk line_clk}] -to $tap_data
 # Asynchronous launch and capture, as above.
 set_false_path -hold -from [get_clocks {core_clk line_clk}] -to $tap_data

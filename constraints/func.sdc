@@ -20,17 +20,21 @@ set_case_analysis 0 [register_output u_core.u_bist.bist_en*]
 # The pads carry the core's outputs, not the boundary register's.
 set_case_analysis 0 [register_output u_core.u_tap.extest*]
 
+source constraints/scan_idle.sdc
+
+# mean clock arrival, for the back end's clock reports
 source /opt/signoff/sdc.tcl
 
-# line input
+# The line input is timed at the pins against line_clk_i, so the line
+# clock tree's latency counts against these paths.
 set line_inputs [get_ports {line_valid_i line_data_i[*]}]
-set_input_delay {*}[at_mean_arrival line_clk] -max 5.8 $line_inputs
-set_input_delay {*}[at_mean_arrival line_clk] -min 1.0 $line_inputs
+set_input_delay -clock line_clk -max 5.8 $line_inputs
+set_input_delay -clock line_clk -min 1.0 $line_inputs
 
 # cell output against the forwarded clock
 set cell_outputs [get_ports {cell_soc_o cell_data_o[*]}]
-set_output_delay {*}[at_mean_arrival cell_clk] -max 6.4 $cell_outputs
-set_output_delay {*}[at_mean_arrival cell_clk] -min 0.0 $cell_outputs
+set_output_delay -clock cell_clk -max 6.4 $cell_outputs
+set_output_delay -clock cell_clk -min 0.0 $cell_outputs
 
 source constraints/jtag_pins.sdc
 

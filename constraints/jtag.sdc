@@ -17,7 +17,8 @@ set_case_analysis 0 [register_output u_core.u_bist.bist_en*]
 # EXTEST loaded, so the boundary register's update stage drives the pads.
 set_case_analysis 1 [register_output u_core.u_tap.extest*]
 
-source /opt/signoff/sdc.tcl
+source constraints/scan_idle.sdc
+
 source constraints/jtag_pins.sdc
 
 set budgeted_ports [get_ports {tdi_i tms_i tdo_o}]

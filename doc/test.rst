@@ -19,6 +19,11 @@ the first domain for half a cycle, so the two tester-driven clocks may arrive
 skewed. The chain list, with each flop's position and clock, is written by the
 stitching stage to ``build/flow/scan_chains.tsv``.
 
+The flops' scan enable is ``scan_en_i`` gated by the test mode, so outside
+SCAN_MODE no flop takes its scan input, whatever the pin does. The functional,
+BIST and EXTEST constraints rely on this and take the scan inputs out of their
+setup checks.
+
 .. list-table::
    :header-rows: 1
 

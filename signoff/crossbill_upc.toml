@@ -54,6 +54,15 @@ sdc = ["constraints/bist.sdc"]
 name = "jtag"
 sdc = ["constraints/jtag.sdc"]
 
+[[timing.macro_pin]]
+name = ["g_cell_data*.u_pad/pad", "u_pad_cell_clk/pad", "u_pad_cell_soc/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
+reason = "every output drives the 5 pF board load, which is over the output pads' Liberty max_capacitance (2.1 pF at the slow corner, 4.2 pF at the typical one) but inside their delay tables, which reach 15 pF (10 pF for the tri-state TDO pad)"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch (sg13g2_dllrq_1, RESET_B tied high) that the scan stage puts where a chain passes from the line clock to the core clock; it is open while the line clock is low and holds the last line-domain bit for half a cycle in shift"
+
 
 [[crossing]]
 scheme = "other"
