@@ -109,7 +109,11 @@ foreach share $shares {
 set back_gap [expr {($free - [tcl::mathop::+ {*}$channels]) / 2}]
 
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set middle_gap [expr {round(100.0 * $dbu)}]
+# Nets pass between the channels only round the macro rows, and with a
+# 100 um gap the global route overflowed all down the gap and spilled
+# over the macros (runs/global_route_trials.rst), so most of the width
+# the rows leave goes to the gap.
+set middle_gap [expr {round($::env(MACRO_MIDDLE_GAP) * $dbu)}]
 
 # global-routing cells are 15 Metal2 pitches square from the die origin
 set gcell [expr {round(15 * 0.48 * $dbu)}]

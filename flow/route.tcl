@@ -48,7 +48,7 @@ save_stage 5_1_grt.odb
 # Detailed routing takes most of the run, so it starts only from a
 # global route without overflow and with setup in reach.
 set worst_functional 0.0
-foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 50 -endpoint_path_count 1] {
+foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
   if {![string match */SCD [get_full_name [get_property $path endpoint]]]} {
     set worst_functional [get_property $path slack]
     break
