@@ -1,13 +1,21 @@
 # Fill cells and the final database, DEF, netlist and parasitics
 source flow/load.tcl
 source flow/timing_report.tcl
-load_stage 5_2_route.odb
+load_stage 5_3_eco.odb
 
 # Plain fill only. The kit's decap cells break Metal1 spacing (M1.b)
 # next to some routed cells.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
+# global_connect passes over dont-touch cells, which left the forwarded
+# clock's gates and the cell bus delay cells without supplies. Nothing is
+# resized from here on, so the marks come off.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -dont_require_terminals -net $net -error_file $::env(REPORTS_DIR)/final_grid_$net.rpt
