@@ -5,10 +5,11 @@ FINAL_ODB = $(FLOW_DIR)/6_final.odb
 FINAL_GDS = $(FLOW_DIR)/6_final.gds
 GDS_CONFIG = $(FLOW_DIR)/objects/gds.json
 
-.PHONY: scan cts route finish gds
+.PHONY: scan cts route eco finish gds
 scan: $(FLOW_DIR)/3_3_scan.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -18,10 +19,16 @@ $(FLOW_DIR)/3_3_scan.odb: $(PLACED_ODB) flow/scan_stitch.tcl
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_3_scan.odb flow/cts.tcl flow/timing_report.tcl
 	$(call STAGE,flow/cts.tcl)
 
+# Detailed routing takes most of the run, so it gets more threads; the
+# count is fixed so that a rerun gives the same wires.
+ROUTE_CORES ?= 8
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/timing_report.tcl
-	$(call STAGE,flow/route.tcl)
+	$(call STAGE,flow/route.tcl) NUM_CORES=$(ROUTE_CORES)
 
-$(FINAL_ODB): $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/timing_report.tcl
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/extraction.tcl flow/timing_report.tcl
+	$(call STAGE,flow/eco.tcl) NUM_CORES=$(ROUTE_CORES)
+
+$(FINAL_ODB): $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl flow/extraction.tcl flow/timing_report.tcl
 	$(call STAGE,flow/finish.tcl)
 
 # stream out
@@ -63,3 +70,29 @@ $(FINAL_GDS): $(GDS_CONFIG) scripts/gds.py
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r scripts/gds.py -rd config=$(GDS_CONFIG) > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1)
+
+# own checks on the final database: clock skew at each corner, hold
+# buffers, utilization, feed points and the current density of sign-off's
+# IR run
+PHYSICAL_ODB ?= $(FINAL_ODB)
+SIGNOFF_OUT ?= build/signoff/crossbill_upc
+LOADS_DIR ?= build/loads
+
+.PHONY: check-physical load-power load-comparison
+check-physical:
+	status=0; \
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_skew.tcl RUN_LOG_NAME_STEM=check_skew_$$corner \
+	    SKEW_CORNER=$$corner PHYSICAL_ODB=$(PHYSICAL_ODB) || status=1; \
+	done; \
+	$(ORFS) run RUN_SCRIPT=scripts/check_physical.tcl RUN_LOG_NAME_STEM=check_physical \
+	  PHYSICAL_ODB=$(PHYSICAL_ODB) PHYSICAL_IR=$(SIGNOFF_OUT)/ir || status=1; \
+	exit $$status
+
+# power of the BIST run, the workload run and scan shift
+load-power:
+	$(ORFS) run RUN_SCRIPT=scripts/load_power.tcl RUN_LOG_NAME_STEM=load_power_$(LOAD) \
+	  LOAD=$(LOAD) PHYSICAL_ODB=$(PHYSICAL_ODB) LOADS_DIR=$(abspath $(LOADS_DIR))
+
+load-comparison:
+	PHYSICAL_ODB=$(PHYSICAL_ODB) LOADS_DIR=$(LOADS_DIR) FLOW_DIR=$(FLOW_DIR) bash scripts/load_comparison.sh

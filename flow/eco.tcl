@@ -1,6 +1,7 @@
 # Timing repair on the routed database
 source flow/load.tcl
 source flow/timing_report.tcl
+source flow/extraction.tcl
 load_stage 5_2_route.odb
 set ::clock_tree_built 1
 load_constraints constraints/func.sdc
@@ -13,15 +14,15 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# Sign-off extracts the slow corner with maximum and the fast one with
-# minimum RC, about 11% either side of the rules used here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+load_extracted_parasitics $::env(RESULTS_DIR)/5_2_route.spef
 report_timing_summary "Routed"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Sign-off extracts the slow corner with 12% more and the fast one with
+# 12% less capacitance than the rules used here, hence the margins.
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.1 -repair_tns 100 -verbose
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3 -repair_tns 100 -verbose
 detailed_placement -max_displacement {500 100}
 check_placement -verbose
 
@@ -53,6 +54,7 @@ global_connect
 
 save_stage 5_3_eco.odb
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+load_extracted_parasitics $::env(RESULTS_DIR)/5_3_eco.spef
 report_timing_summary "Repaired routed"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_hold_buffers

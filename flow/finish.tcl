@@ -1,6 +1,7 @@
 # Fill cells and the final database, DEF, netlist and parasitics
 source flow/load.tcl
 source flow/timing_report.tcl
+source flow/extraction.tcl
 load_stage 5_3_eco.odb
 
 # Plain fill only. The kit's decap cells break Metal1 spacing (M1.b)
@@ -44,9 +45,7 @@ write_verilog -remove_cells $physical_only $::env(RESULTS_DIR)/6_final.v
 # parasitics and timing on the final wires
 set ::clock_tree_built 1
 load_constraints constraints/func.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
+load_extracted_parasitics $::env(RESULTS_DIR)/6_final.spef
 report_timing_summary "Final"
 report_clock_latencies
 report_check_types -max_slew -max_capacitance -max_fanout -violators

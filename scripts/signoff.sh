@@ -29,5 +29,6 @@ signoff run signoff/crossbill_upc.toml -j 8 || status=1
 run_check fourstate scripts/fourstate_sim.sh build/signoff/crossbill_upc/layout/final.v
 run_check scan_shift scripts/scan_shift_sim.sh
 run_check physical make check-physical
+run_check loads make load-comparison
 
 exit $status

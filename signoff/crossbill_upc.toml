@@ -71,6 +71,13 @@ to = ["u_core.u_tap.u_boundary.cells"]
 reason = "boundary-register capture in SAMPLE/PRELOAD and EXTEST: the tester holds the pins and the core still while it captures, and no functional logic reads the captured value"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.u_bist.bist_addr[9]", "u_core.u_host.u_registers.counters[37]", "u_core.u_output_stage.lane[1]", "u_core.u_pipeline.stage[3]", "u_core.u_pipeline.u_lookup.header[29]", "u_core.u_pipeline.u_policer.u_passed_counter.b_dout_q", "u_core.u_pipeline.u_policer.u_peak.later_time_q[11]"]
+to = ["u_core.u_tap.u_boundary.cells"]
+modes = ["capture"]
+reason = "the last flop of each scan chain drives its cell-bus pad through the scan-out mux in test mode, and the boundary register reads the pads; with SCAN_MODE loaded the TAP never captures into the boundary register, and the tester holds TCK still while it scans"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["spi_sclk_i", "spi_cs_n_i", "spi_mosi_i"]
 reason = "SPI pins are asynchronous to the core clock and sampled through two-flop synchronizers"
@@ -136,6 +143,27 @@ modes = ["shift", "capture", "bist", "jtag"]
 reason = "in scan the line pins carry scan data and the scan enable from the tester, timed against the tester clock; in BIST and EXTEST the line input is not used by the core"
 
 [[inserted]]
-hold = { scan_en_i = 0 }
+hold = { scan_en_i = 0, "u_core.u_tap.test_mode$_DFF_NN0_/Q" = 0 }
 stage = "layout"
-reason = "scan flops replace plain flops before the power grid and the chains are stitched after placement; with scan_en_i low the test mode and the chains do nothing"
+reason = "scan flops replace plain flops before the power grid and the chains are stitched after placement, and the stitching ties the last flop of chains 0 to 7 into the scan-out muxes of cell_data_o[7:0], which the RTL leaves tied low; with scan_en_i low and the TAP's test mode register clear, the chains and the muxes do nothing"
+
+# Power and IR drop at the heaviest load: the BIST run, counted while
+# BIST_EN is high (434.93 to 533.76 us of the run), at the slow corner,
+# since the 2% drop limit is taken of its 1.08 V. The extra quarter of
+# the 1.25 factor is added as an equal share of macro power on each of
+# the eleven SRAMs, 0.25 x 49.9 mW / 11, as derived in the power notes.
+[power]
+workload = "test=bist"
+mode = "bist"
+corner = "slow_1p08V_125C"
+from_ns = 435000
+to_ns = 533700
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.13
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.13
+macro_mw.RM_IHPSG13_2P_1024x32_c2_bm_bist = 1.13
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.13
+
+# feed points on the core rings beside the VDD and VSS pads, as the grid
+# stage writes them to reports/grid_sources.toml
+sources.VDD = [["TopMetal2", 1672.000, 327.820], ["TopMetal1", 2552.300, 1301.000], ["TopMetal2", 930.000, 2548.760], ["TopMetal1", 327.700, 1301.000]]
+sources.VSS = [["TopMetal2", 1765.000, 340.820], ["TopMetal1", 2539.300, 1394.000], ["TopMetal2", 1022.000, 2535.760], ["TopMetal1", 340.700, 1394.000]]
