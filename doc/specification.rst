@@ -324,16 +324,42 @@ Floorplan
 ---------
 
 The die is square. Cells plus macros over the core give 52% utilization at the
-floorplan, unless the pad ring needs more. With 2.114 mm2 of macros and about
-0.7 mm2 of standard cells the core is near 2.33 mm a side. The pad ring needs
-24 pads of 80 um a side plus two 180 um corners, 2.28 mm between the outer pad
-edges, so the core sets the die, near 3.0 mm. The outline is fixed at RTL freeze
-from the synthesized area by the floorplan script.
+floorplan, unless the pad ring needs more. The outline was fixed at RTL freeze
+from the frozen RTL's synthesis by the floorplan script:
 
-The macros stand in six rows of two, in a block about 1.67 mm wide centred in the
-core, so logic margins about 330 um wide stay free on the west and east and a gap
-runs down the middle. Macros keep R0 or MX so that every pin edge, which is the
-bottom edge of each macro, faces a horizontal channel.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells at the floorplan (ABC buffers removed, ties split)
+     - 21,084 cells, 312,846 um2
+   * - macros, four ways
+     - 2,113,558 um2
+   * - core side at 52%
+     - sqrt((312,846 + 2,113,558) / 0.52) = 2,160.1 um
+   * - pad ring depth
+     - 70 um seal ring offset + 70 um bond pad + 180 um pad = 320 um
+   * - core to pad ring
+     - 35 um (core ring 27.5 um and its ties)
+   * - die from the core
+     - 2,160.1 + 2 x (320 + 35) = 2,870.1 um, rounded up to 2,880 um
+   * - die from the pad ring
+     - 24 pads of 80 um, 25 gaps of 1 um and two 320 um corners = 2,585 um
+   * - die
+     - 2,880 um square, 8,294,400 um2
+   * - core
+     - x 355.2 to 2,524.8 um, y 355.32 to 2,521.26 um (2,169.6 by 2,165.94 um, on the 0.48 um site and 3.78 um row grid)
+
+The core sets the die, since the pad ring alone would need only 2,585 um.
+
+The macros stand in six rows of two, centred in the core. The rows leave 600 um
+of the core's width free, and 260 um of it runs down the middle between the
+west and east columns, which leaves logic margins of about 170 um on the west
+and east. The wider gap carries the wiring between the channels, which can pass
+the macro rows only there and in the margins (a 100 um gap overflowed in global
+routing). Macros keep R0 or MX so that every pin edge, which is the bottom edge
+of each macro, faces a horizontal channel.
 
 .. list-table::
    :header-rows: 1

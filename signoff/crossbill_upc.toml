@@ -143,9 +143,9 @@ modes = ["shift", "capture", "bist", "jtag"]
 reason = "in scan the line pins carry scan data and the scan enable from the tester, timed against the tester clock; in BIST and EXTEST the line input is not used by the core"
 
 [[inserted]]
-hold = { scan_en_i = 0, "u_core.u_tap.test_mode$_DFF_NN0_/Q" = 0 }
+hold = { scan_en_i = 0, "u_core.g_scan_out[*].u_scan_out.u_select/S" = 0 }
 stage = "layout"
-reason = "scan flops replace plain flops before the power grid and the chains are stitched after placement, and the stitching ties the last flop of chains 0 to 7 into the scan-out muxes of cell_data_o[7:0], which the RTL leaves tied low; with scan_en_i low and the TAP's test mode register clear, the chains and the muxes do nothing"
+reason = "scan flops replace plain flops before the power grid and the chains are stitched after placement, and the stitching ties the last flop of chains 0 to 7 into the scan-out muxes of cell_data_o[7:0], which the RTL leaves tied low; with scan_en_i low and the scan-out muxes on their functional input, which test mode clear gives, the chains do nothing"
 
 # Power and IR drop at the heaviest load: the BIST run, counted while
 # BIST_EN is high (434.93 to 533.76 us of the run), at the slow corner,
