@@ -1,9 +1,8 @@
 crossbill-upc design review
 ===========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was raised later from the
-same two documents. Each row is a failing case worked through the plan, the fix
+The review of the plan raised the cases R1 to R9 before design work, and a
+second set, S1 to S4, came later from the same requirements and plan. Each row is a failing case worked through the plan, the fix
 now in the specification, and the bench run or flow step that shows the fix,
 with its result at the commit that carries this table. Bench runs are named by
 their plusargs (``+test=NAME``); all eleven pass in the sign-off command's bench
@@ -47,7 +46,7 @@ check on the RTL, and the head-to-verdict assertion holds in each of them.
      - medium
      - Line events cross as toggles and are counted in the core domain; the
        state is Gray coded.
-     - host (counter reads while stepping, passes); signoff crossings (pass on the placed netlist)
+     - host (counter reads while stepping, passes); sign-off crossings (pass on the final netlist)
    * - R5
      - A sweep entry just before a cell arrival pushed the verdict to 19 cycles
        after the head of the FIFO.
@@ -68,14 +67,14 @@ check on the RTL, and the head-to-verdict assertion holds in each of them.
      - medium
      - The request is synchronized and sequenced; BIST_EN comes from one
        register with two idle cycles on each side.
-     - bist (passes on the RTL); the final-netlist run waits for the routed database
+     - bist (passes on the RTL, and on the synthesized and final netlists in sign-off's gate-level check)
    * - R8
      - ``tdo_o`` was a plain output, but IEEE 1149.1 requires it inactive outside
        Shift-IR and Shift-DR.
      - medium
      - Tri-state pad enabled by the TAP in the shift states on the falling edge
        of TCK.
-     - jtag (passes); four-state simulation on the RTL (passes)
+     - jtag (passes); four-state simulation on the RTL and the final netlist (passes)
    * - R9
      - Six ways make 13 macros for 12 slots.
      - low

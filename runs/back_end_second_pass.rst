@@ -203,3 +203,23 @@ up 444 cells and 7,308 um2, 1.69% of the standard-cell area.
 The cell_clk rows of the flow's reports (hold near -3 ns at the fast corner on
 the 33 cell-bus outputs) mix the two corners' latencies of the forwarded clock.
 Sign-off, which loads one corner at a time, finds no cell_clk miss.
+
+Findings for the next pass
+--------------------------
+
+* Way 3's decoder still sits on the wrong side of its macro. Its output and
+  result registers are held in channel 2 above the macro (y about 1,185 um),
+  but the gates of the worst path lie at y 952 to 956 um, in the 160 um gap
+  between way 1 and way 3 below it, where the tag compare is drawn toward the
+  search key registers in channel 1. Every such net goes round the macro
+  through the middle gap. A placement blockage over that gap, or a copy of the
+  key register for way 3 in channel 2, is the next step.
+* The repair stage repairs one route and then routes again from scratch, and
+  the new route undoes part of the repair. It should route only the changed
+  nets once the router's pin patches can be read back, or repair again after
+  the second route.
+* The flow's sessions load both corners at once, which mixes the forwarded
+  clock's latencies (cell_clk hold near -3 ns) and makes the repair work on
+  outputs that sign-off finds clean.
+* ``flow/route.tcl`` still prints its "Routed" summary without reading the
+  extraction back, so those lines repeat the global-route estimate.

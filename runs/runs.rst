@@ -58,3 +58,33 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - not run
      - 2,494,000 design area with macros, 53%
      - :doc:`back_end_first_pass`
+   * - anchors, 100 um gap
+     - 39a0e74 with a 100 um gap
+     - global route; stopped after 30 iterations and a restart
+     - +0.108 / +4.353 after the tree
+     - 0 after the tree
+     - +0.078 core, +0.093 line, slow
+     - 18,603 in a 3-iteration trial, mostly over the macro rows
+     - not run
+     - 424,203 after the tree
+     - :doc:`back_end_second_pass`
+   * - second pass, first repair stage
+     - 0d1e2a1, finish before its supply fix
+     - GDS; sign-off in every mode
+     - -2.544 / met (sign-off)
+     - -48.55 (65 endpoints)
+     - -0.073 at the fast corner, 4 endpoints
+     - 0
+     - 0 router violations; deck not finished
+     - 435,206 after routing
+     - :doc:`back_end_second_pass`
+   * - second pass, repair on SPEF
+     - 5b02730
+     - GDS; sign-off in every mode
+     - -2.397 / met (sign-off)
+     - -16.97 (31 endpoints)
+     - -0.008 at the fast corner, 1 endpoint
+     - 0
+     - 0 router violations; deck in runs/signoff.csv
+     - 432,215 after routing
+     - :doc:`back_end_second_pass`

@@ -8,36 +8,53 @@ polices it against a dual GCRA contract at 103.68 MHz, and sends it to the
 switch fabric with a fresh HEC. A host loads the tables and reads the counters
 over SPI. The die has 96 pads and 11 SRAM macros.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placement at d1e797f: pad ring, the six macro rows with the
-keep-out at the north-east corner, and the logic in the channels.
+The picture is the routed and filled layout of the second back-end pass: pad
+ring and seal ring, the six macro rows with the 260 um gap down the middle, and
+the keep-out at the north-east core corner.
 
-The design is **not signed off**. The RTL and its bench pass the sign-off
-command's function checks, and the flow runs through placement, scan
-stitching and clock trees; detailed routing, GDS and the first full sign-off
-run are the open work. RTL freeze has not been declared.
+The design is **not signed off**. The whole flow runs from the RTL to a GDS
+with no router violations, and the sign-off command has been run on it in every
+mode and corner (runs/back_end_second_pass.rst, runs/signoff.csv). What is
+still open is listed in [signoff/pending](signoff/pending); the largest item is
+setup at the slow corner, -2.397 ns on the decoder of hash way 3.
+
+RTL freeze is declared at commit 470a2d6: `rtl/` and `design.json` have not
+changed since, and the outline below was derived from that RTL's synthesis. A
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures from sign-off are from its run on the second pass's final database
+(commit 5b02730 for the flow, this commit for the configuration), one corner
+at a time, with extracted parasitics, 5% derates and the specification's
+uncertainties.
+
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) | WNS +1.212 ns placed; +0.499 ns after the tree and -8.5 ns on global routes in the first back-end pass (missed) | placement d1e797f; back-end first pass, 2867393 |
-| line clock | 77.76 MHz (12.860 ns) | WNS +4.202 ns placed, +4.099 ns after the tree | placement d1e797f; back-end first pass, 2867393 |
-| hold | met at the fast corner | core +0.051 ns, line +0.053 ns after the tree, before routing | back-end first pass, 2867393 |
-| hold buffers | under 8% of cell area | 0.24% after the tree | back-end first pass, 2867393 |
-| skew | 0.6 ns within a domain | line_clk 1.009 ns at the slow corner (missed) | back-end first pass, 2867393 |
-| throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | signoff bench, 2867393 |
-| head to verdict | at most 15 core cycles | assertion holds in all 11 bench runs | signoff bench, 2867393 |
-| size | about 30,000 cells | 19,082 standard cells from synthesis | trial placement, 2537015 |
-| die | square, 52% start or pad ring | 2,880 um, core 2,169.6 um, 53% placed | trial placement, 2537015 |
+| core clock | 103.68 MHz (9.645 ns) | setup WNS -2.397 ns at the slow corner, 31 of 4,640 endpoints, 16.97 ns in all; the worst on the decoder of way 3 (missed) | sign-off slack |
+| line clock | 77.76 MHz (12.860 ns) | met in every mode and corner | sign-off slack |
+| hold | met at every corner | -0.008 ns at the fast corner on one SRAM data input (missed); every other endpoint met | sign-off slack |
+| hold buffers | under 8% of cell area | 1.69% (444 cells, 7,308 um2) | flow, repair stage |
+| skew | 0.6 ns within a domain | see runs/back_end_second_pass.rst and the pending list | make check-physical |
+| slew, capacitance | Liberty limits | 161 slew and 41 capacitance pins over at the slow corner (missed) | sign-off electrical |
+| clock slew | 150 ps at the typical corner | 330 ps on 32 boundary-register clock pins (missed) | sign-off clocks |
+| throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
+| head to verdict | at most 15 core cycles | assertion holds in all 11 bench runs | sign-off bench |
+| gate-level bench | every run on both netlists | all 11 runs pass on the synthesized and final netlists | sign-off gatesim |
+| equivalence | netlists and RTL | proved with scan held off (17 of 13,033 RTL points on random cycles) | sign-off equiv, rtl |
+| size | about 30,000 cells | 17,216 cells in the final netlist, 19,082 from synthesis | sign-off size |
+| die | square, 52% start or pad ring | 2,880 um square, 8,294,400 um2; core 2,169.6 by 2,165.94 um | floorplan, frozen |
 | keep-out | 300 um at the north-east core corner | clear | floorplan check in CI |
 | pads | 80 signal, 16 supply, 24 a side | 96, on their sides | floorplan check in CI |
-| scan | eight chains, balanced, lockup latches | 8 chains of 377 or 378 flops, 1 lockup latch | back-end first pass, 2867393 |
-| coverage | 90% lines and branches | passes | signoff coverage, 2867393 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | signoff mutants, 2867393 |
-| global routing | no overflow | 0 past the tree with channels of 83, 117 and 64 um; 66 after 10 iterations with the committed 79, 110 and 76 um (missed) | back-end first pass, 2867393 and d1e797f |
-| IR drop, DRC, LVS, antennas, routed timing | 2%, clean | not run yet | |
+| scan | eight chains, balanced, lockup latches | 8 chains of 377 flops, 1 lockup latch; all shift on the final netlist | scripts/scan_shift_sim.sh |
+| four-state | controls known after reset | passes on the RTL and the final netlist | scripts/fourstate_sim.sh |
+| coverage | 90% lines and branches | passes | sign-off coverage |
+| mutants | 85% caught | 25 of 30 (missed, listed) | sign-off mutants |
+| global routing | no overflow | 0 overflow after 9 iterations | flow, route stage |
+| detailed routing | no violations | 0 after 8 iterations and 3 antenna rounds | flow, repair stage |
+| antennas, LVS, grid, placement | clean | pass | sign-off |
 
 Open items stand in [signoff/pending](signoff/pending). Run records are in
 [runs/](runs/runs.rst).
@@ -47,13 +64,13 @@ Open items stand in [signoff/pending](signoff/pending). Run records are in
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `crossbill_upc` is the chip with its pads, `upc_core` the core |
-| tb/ | the self-checking top-level bench and the four-state check |
+| tb/ | the self-checking top-level bench, the four-state check and the scan shift bench |
 | model/ | reference model, hash rows and the generator of the bench's cases |
 | tests/cases/ | generated stimulus and expected results |
 | constraints/ | one SDC per mode: func, shift, capture, bist, jtag |
 | flow/ | synthesis settings and the Tcl stages of the physical flow |
 | signoff/ | sign-off configuration, the specification's limits, the pending list |
-| doc/ | specification, interface, design review, BSDL |
+| doc/ | specification, interface, design review, test, power notes, BSDL |
 | runs/ | table of runs, run records and layout pictures |
 
 ## Building and checking
@@ -68,11 +85,14 @@ floorplan check.
 | `make model` | regenerates the hash rows and the bench's cases |
 | `make bench` | lock, design and bench checks |
 | `make place` | synthesis, floorplan, macros, scan flops, grid, placement into build/flow |
-| `make scan cts route finish gds` | back-end stages after placement |
+| `make scan cts route eco finish gds` | back-end stages after placement |
 | `make signoff` | the whole flow to GDS, the sign-off command and the project's own checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `scripts/fourstate_sim.sh [netlist]` | four-state simulation in Icarus |
+| `scripts/scan_shift_sim.sh [netlist chains]` | shifts through every scan chain of a netlist in Icarus |
+| `make check-physical` | clock skew per corner, hold-buffer share, utilization, feed points and current density on the final database |
+| `make load-comparison` | power of BIST, back-to-back cells and scan shift on the final database |
 
 Tools: the machine's `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS counts); OpenROAD and OpenROAD-flow-scripts; Yosys with its slang
