@@ -223,3 +223,25 @@ Findings for the next pass
   outputs that sign-off finds clean.
 * ``flow/route.tcl`` still prints its "Routed" summary without reading the
   extraction back, so those lines repeat the global-route estimate.
+
+Own checks on the final database
+--------------------------------
+
+``make check-physical`` (sign-off's IR run of the final database as input)::
+
+   FAIL skew core_clk slow 2376 registers  latency 1.554 to 2.160 ns  skew 0.606 ns (limit 0.6)
+   PASS skew line_clk slow  640 registers  latency 1.956 to 2.494 ns  skew 0.538 ns (limit 0.6)
+   FAIL skew tck      slow  186 registers  latency 1.439 to 2.242 ns  skew 0.803 ns (limit 0.6)
+   PASS skew core_clk fast 2376 registers  latency 0.705 to 1.062 ns  skew 0.357 ns (limit 0.6)
+   PASS skew line_clk fast  640 registers  latency 0.943 to 1.336 ns  skew 0.392 ns (limit 0.6)
+   PASS skew tck      fast  186 registers  latency 0.668 to 1.041 ns  skew 0.373 ns (limit 0.6)
+   PASS hold buffers 444 cells, 7308 um2, 1.69% of 432215 um2 of standard cells (limit 8%)
+   PASS utilization 54.2% of 4699223 um2 of core (432215 um2 of cells, 2113558 um2 of macros; 51 to 70%)
+   PASS sign-off feeds the grid at the 8 points of build/flow/reports/grid_sources.toml
+   PASS VDD current density at most 21% of the technology limits over 286662 segments
+   PASS VSS current density at most 21% of the technology limits over 286153 segments
+
+``scripts/scan_shift_sim.sh`` passed on the first repair stage's final netlist
+(8 chains of 377 flops, 818 cycles), and ``scripts/fourstate_sim.sh`` on the
+same netlist. The chains and the TAP are the same in the second repair stage's
+netlist, but the two scripts were not run on it.
