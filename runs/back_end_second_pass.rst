@@ -241,7 +241,9 @@ Own checks on the final database
    PASS VDD current density at most 21% of the technology limits over 286662 segments
    PASS VSS current density at most 21% of the technology limits over 286153 segments
 
-``scripts/scan_shift_sim.sh`` passed on the first repair stage's final netlist
-(8 chains of 377 flops, 818 cycles), and ``scripts/fourstate_sim.sh`` on the
-same netlist. The chains and the TAP are the same in the second repair stage's
-netlist, but the two scripts were not run on it.
+``scripts/scan_shift_sim.sh`` and ``scripts/fourstate_sim.sh`` pass on the
+final netlist::
+
+   chain 7: 377 flops, measured 377, PASS
+   SCAN SHIFT PASS 8 chains, 818 cycles
+   FOURSTATE PASS
