@@ -247,3 +247,44 @@ final netlist::
    chain 7: 377 flops, measured 377, PASS
    SCAN SHIFT PASS 8 chains, 818 cycles
    FOURSTATE PASS
+
+Sign-off slack by clock and mode
+--------------------------------
+
+Worst slack in ns from sign-off's reports on the final database, one corner per
+session, setup at the slow corner and hold at the fast corner (the slow
+corner's hold is positive everywhere, at least +0.089 ns on core_clk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - core_clk setup / hold
+     - line_clk setup / hold
+     - cell_clk setup / hold
+     - tck setup / hold
+   * - func
+     - -2.397 / -0.008
+     - +2.081 / +0.122
+     - +2.247 / +0.480
+     - +4.613 / +0.088
+   * - shift
+     - +20.361 / -0.008
+     - +23.631 / +0.122
+     - not timed
+     - +36.261 / +0.088
+   * - capture
+     - +20.361 / -0.008
+     - +23.631 / +0.122
+     - not timed
+     - +36.261 / +0.088
+   * - bist
+     - -2.397 / -0.008
+     - +4.352 / +0.122
+     - not timed
+     - +36.261 / +0.088
+   * - jtag
+     - -2.397 / -0.008
+     - +4.352 / +0.122
+     - not timed
+     - +4.613 / +0.088

@@ -34,7 +34,8 @@ uncertainties.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 103.68 MHz (9.645 ns) | setup WNS -2.397 ns at the slow corner, 31 of 4,640 endpoints, 16.97 ns in all; the worst on the decoder of way 3 (missed) | sign-off slack |
-| line clock | 77.76 MHz (12.860 ns) | met in every mode and corner | sign-off slack |
+| line clock | 77.76 MHz (12.860 ns) | setup WNS +2.081 ns at the slow corner (func); hold +0.122 ns at the fast corner | sign-off slack |
+| cell bus | 6.4 ns before cell_clk_o | setup +2.247 ns, hold +0.480 ns | sign-off slack |
 | hold | met at every corner | -0.008 ns at the fast corner on one SRAM data input (missed); every other endpoint met | sign-off slack |
 | hold buffers | under 8% of cell area | 1.69% (444 cells, 7,308 um2) | flow, repair stage |
 | skew | 0.6 ns within a domain | see runs/back_end_second_pass.rst and the pending list | make check-physical |
