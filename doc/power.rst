@@ -45,19 +45,19 @@ their current out, so the loads are ranked by the power of the core alone.
    * - BIST
      - bist
      - BIST run, 98.8 us
-     - 49.7
+     - 49.6
      - 26.1
      - 11.2
    * - back-to-back cells
      - func
      - workload run, 81.8 us
-     - 32.0
+     - 31.9
      - 7.2
      - 41.3
    * - scan shift
      - shift
      - estimate
-     - 24.8
+     - 24.7
      - 9.3
      - 16.4
 
@@ -65,8 +65,8 @@ BIST is the heaviest load on the core grid, 1.55 times the traffic. Every
 macro is accessed in every core cycle, against about one cycle in eight in
 traffic, and the SRAMs' share rises from 7.2 to 26.1 mW. The clock trees and
 the registers draw about 22 mW in both runs, because the clocks run whatever
-the data does. With the pads counted the workload is the larger, 73.3 mW
-against 60.9 mW, because the cell bus drives the 5 pF board load at the line
+the data does. With the pads counted the workload is the larger, 73.2 mW
+against 60.8 mW, because the cell bus drives the 5 pF board load at the line
 rate. That current is the I/O supply's.
 
 The script fails when a run fails on the netlist, when less than 95% of the pins
@@ -166,11 +166,12 @@ under a third of the 21.6 mV allowed.
 What was run
 ------------
 
-Sign-off's power and ir checks, ``make check-physical`` and
-``make load-comparison`` ran on the final database, in a copy in which the
-supply pins of the cell-bus delay cells and the forwarded-clock gates were
-connected. The flow leaves those 101 cells off VDD and VSS, because they are
-marked dont_touch before global_connect runs, and sign-off's ir check stops on
-them. The SRAMs' power comes from the kit's Liberty access energies, and the
+``make load-comparison`` and ``make check-physical`` ran on the final database
+of the second back-end pass (runs/back_end_second_pass.rst), and sign-off's
+power and ir checks in its full run on that database. The sign-off figures of
+the previous section (61.1 mW, 49.9 mW for the core) come from the database
+before it, whose repair stage differs; on that database the supply pins of the
+101 dont-touch cells were connected in a copy, which the finish stage now does
+itself. The SRAMs' power comes from the kit's Liberty access energies, and the
 scan shift load is an estimate in any case. Glitches are not counted, since
 the simulation has no cell delays.
