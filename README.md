@@ -38,7 +38,9 @@ uncertainties.
 | cell bus | 6.4 ns before cell_clk_o | setup +2.247 ns, hold +0.480 ns | sign-off slack |
 | hold | met at every corner | -0.008 ns at the fast corner on one SRAM data input (missed); every other endpoint met | sign-off slack |
 | hold buffers | under 8% of cell area | 1.69% (444 cells, 7,308 um2) | flow, repair stage |
-| skew | 0.6 ns within a domain | see runs/back_end_second_pass.rst and the pending list | make check-physical |
+| skew | 0.6 ns within a domain | slow corner: core_clk 0.606 ns, tck 0.803 ns (missed; tck mixes clock edges), line_clk 0.538 ns; fast corner: all under 0.4 ns | make check-physical |
+| supply current | LEF current-density limits | at most 21% of the limits; IR drop check passes | make check-physical, sign-off ir |
+| power | BIST heaviest, 1.25 factor | BIST 49.6 mW core against 31.9 mW for back-to-back cells and 24.7 mW for scan shift (estimate) | make load-comparison |
 | slew, capacitance | Liberty limits | 161 slew and 41 capacitance pins over at the slow corner (missed) | sign-off electrical |
 | clock slew | 150 ps at the typical corner | 330 ps on 32 boundary-register clock pins (missed) | sign-off clocks |
 | throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
