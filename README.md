@@ -16,7 +16,8 @@ the keep-out at the north-east core corner.
 
 The design is **not signed off**. The whole flow runs from the RTL to a GDS
 with no router violations, and the sign-off command has been run on it in every
-mode and corner (runs/back_end_second_pass.rst, runs/signoff.csv). What is
+mode and corner (runs/back_end_second_pass.rst); its design-rule decks had not
+all finished when this was written. What is
 still open is listed in [signoff/pending](signoff/pending); the largest item is
 setup at the slow corner, -2.397 ns on the decoder of hash way 3.
 
@@ -58,6 +59,7 @@ uncertainties.
 | global routing | no overflow | 0 overflow after 9 iterations | flow, route stage |
 | detailed routing | no violations | 0 after 8 iterations and 3 antenna rounds | flow, repair stage |
 | antennas, LVS, grid, placement | clean | pass | sign-off |
+| DRC | clean, no waiver | 1,076 Pad.fR items at the bond pads and 1 M2.j density item in the decks that finished; the front-end deck did not finish (open) | sign-off drc |
 
 Open items stand in [signoff/pending](signoff/pending). Run records are in
 [runs/](runs/runs.rst).
