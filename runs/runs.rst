@@ -85,6 +85,6 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - -16.97 (31 endpoints)
      - -0.008 at the fast corner, 1 endpoint
      - 0
-     - 0 router violations; deck in runs/signoff.csv
+     - 0 router violations; decks: 1,076 Pad.fR and 1 M2.j in those that finished
      - 432,215 after routing
      - :doc:`back_end_second_pass`
