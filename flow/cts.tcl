@@ -312,10 +312,13 @@ detailed_placement
 
 # Liberty's fanout limit of 8 binds the clock nets too. The trunks run
 # over the macro rows on the upper layers and get wide spacing, the group
-# trees stay in the crowded channels and get none. repair_clock_nets
-# buffers the longest trunk wires as well.
+# trees stay in the crowded channels and get none. The group trees are
+# built of buf_8, because with the tree builder's own choice of buf_16
+# they took half as much power again for no gain in slew.
+# repair_clock_nets buffers the longest trunk wires as well.
 clock_tree_synthesis -clk_nets $group_nets -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 -apply_ndr none
+  -sink_clustering_max_diameter 100 -apply_ndr none \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8
 repair_clock_nets
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 foreach net_name $trunk_nets {
