@@ -96,3 +96,14 @@ load-power:
 
 load-comparison:
 	PHYSICAL_ODB=$(PHYSICAL_ODB) LOADS_DIR=$(LOADS_DIR) FLOW_DIR=$(FLOW_DIR) bash scripts/load_comparison.sh
+
+# The extra rule decks, which the sign-off run leaves out, in a
+# design-rule run of their own on the same files
+DRC_EXTRA_OUT ?= build/signoff/drc_extra
+DRC_EXTRA_CONFIG = build/drc_extra.toml
+.PHONY: drc-extra
+drc-extra:
+	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
+	sed -e '/^extra_rules = false/d' -e 's|"build/flow/|"$(FLOW_DIR)/|' \
+	  -e 's|^include = .*|&\nname = "crossbill_upc"|' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -j 3 --out $(DRC_EXTRA_OUT)

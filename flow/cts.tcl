@@ -583,15 +583,14 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 
-report_timing_summary "Tree"
+report_timing_by_corner "Tree" $::env(RESULTS_DIR)/4_1_tree.odb placement
 
+exclude_forwarded_clocks
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
-
-estimate_parasitics -placement
-report_timing_summary "Repaired tree"
 report_hold_buffers
 report_design_area
 
 save_stage 4_cts.odb
+report_timing_by_corner "Repaired tree" $::env(RESULTS_DIR)/4_cts.odb placement

@@ -29,16 +29,53 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# The resizer leaves a macro output over its capacitance limit (64 fF):
+# the input FIFO's read data drives flops up to 340 um away, about 80 fF
+# of wire. A macro output whose net spans more than 200 um therefore
+# gets a buffer beside the macro pin.
+proc buffer_long_macro_outputs {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span < 200.0} continue
+
+      set loads [lmap pin [$net getITerms] {
+        if {$pin eq $iterm} continue
+        sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }]
+      lassign [$iterm getAvgXY] found x y
+      incr count
+      set target [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
+      insert_buffer -buffer_cell sg13g2_buf_4 {*}$target -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name macro_output_buffer_$count -net_name macro_output_net_$count
+    }
+  }
+  puts "Buffered $count macro outputs"
+}
+
 # The extraction is read over an estimate. The resizer then times the
 # nets that it leaves on their extracted wires, and the nets that it
 # changes on the estimate; with the SPEF alone it took those for nets
 # without wire.
-proc repair_and_route {round spef estimate} {
+proc repair_and_route {round parasitics estimate} {
   set block [ord::get_db_block]
   estimate_parasitics $estimate
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_corner_parasitics $parasitics
 
   set pins_before {}
   foreach net [$block getNets] {
@@ -49,9 +86,8 @@ proc repair_and_route {round spef estimate} {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Sign-off extracts the slow corner with 12% more and the fast one with
-  # 12% less capacitance than the rules used here, hence the margins.
   global_route -start_incremental
+  buffer_long_macro_outputs
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3 -repair_tns 100 -verbose
 
@@ -96,21 +132,20 @@ proc repair_and_route {round spef estimate} {
 # estimate, a second round repairs that. The global routes held here no
 # longer reach the pins that the first round added (EST-0026, RSZ-0074),
 # so the second round estimates from placement.
-repair_and_route 1 $::env(RESULTS_DIR)/5_2_route.spef -global_routing
+repair_and_route 1 $::env(RESULTS_DIR)/5_2_route -global_routing
 
 set first $::env(OBJECTS_DIR)/5_3_eco_1
 write_db $first.odb
-extract_in_own_session $first.odb $first.spef
-lassign [report_timing_by_corner "ECO round 1" $first.odb [list read_spef $first.spef]] setup hold
+extract_in_own_session $first.odb $first
+lassign [report_timing_by_corner "ECO round 1" $first.odb $first] setup hold
 report_hold_buffers
 
 if {$setup < 0.0 || $hold < 0.0} {
-  repair_and_route 2 $first.spef -placement
+  repair_and_route 2 $first -placement
 }
 
 save_stage 5_3_eco.odb
 
-write_extracted_parasitics $::env(RESULTS_DIR)/5_3_eco.spef
-report_timing_by_corner "Repaired routed" $::env(RESULTS_DIR)/5_3_eco.odb \
-  [list read_spef $::env(RESULTS_DIR)/5_3_eco.spef]
+extract_in_own_session $::env(RESULTS_DIR)/5_3_eco.odb $::env(RESULTS_DIR)/5_3_eco
+report_timing_by_corner "Repaired routed" $::env(RESULTS_DIR)/5_3_eco.odb $::env(RESULTS_DIR)/5_3_eco
 report_hold_buffers

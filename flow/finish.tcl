@@ -42,10 +42,12 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $::env(RESULTS_DIR)/6_final.v
 
-# parasitics and timing on the final wires
+# parasitics and timing on the final wires, one corner a session
+extract_in_own_session $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final
+report_timing_by_corner "Final" $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final
+
 set ::clock_tree_built 1
 load_constraints constraints/func.sdc
-load_extracted_parasitics $::env(RESULTS_DIR)/6_final.spef
-report_timing_summary "Final"
+read_corner_parasitics $::env(RESULTS_DIR)/6_final
 report_clock_latencies
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -26,8 +26,7 @@ estimate_parasitics -global_routing
 
 # global route before repair, one corner at a time
 write_db $::env(OBJECTS_DIR)/5_1_grt_unrepaired.odb
-report_timing_by_corner "Global route" $::env(OBJECTS_DIR)/5_1_grt_unrepaired.odb \
-  {estimate_parasitics -global_routing}
+report_timing_by_corner "Global route" $::env(OBJECTS_DIR)/5_1_grt_unrepaired.odb global_route
 
 # hold and setup with global route parasitics
 exclude_forwarded_clocks
@@ -49,8 +48,7 @@ check_placement -verbose
 global_connect
 
 save_stage 5_1_grt.odb
-report_timing_by_corner "Repaired global route" $::env(RESULTS_DIR)/5_1_grt.odb \
-  {estimate_parasitics -global_routing}
+report_timing_by_corner "Repaired global route" $::env(RESULTS_DIR)/5_1_grt.odb global_route
 
 # Detailed routing takes most of the run, so it starts only from a
 # global route without overflow and with setup in reach. cell_clk is left
@@ -77,7 +75,6 @@ route_with_antenna_rounds $::env(REPORTS_DIR)/route_drc.rpt $::env(REPORTS_DIR)/
 save_stage 5_2_route.odb
 
 # timing on extracted wires
-write_extracted_parasitics $::env(RESULTS_DIR)/5_2_route.spef
-report_timing_by_corner "Routed" $::env(RESULTS_DIR)/5_2_route.odb \
-  [list read_spef $::env(RESULTS_DIR)/5_2_route.spef]
+extract_in_own_session $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route
+report_timing_by_corner "Routed" $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route
 report_hold_buffers

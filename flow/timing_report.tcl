@@ -83,18 +83,26 @@ proc run_session {name corners commands} {
 # them. With both corners loaded, a generated clock takes one corner's
 # latency at the other as well, and the forwarded cell_clk then shows the
 # cell bus about 3 ns short of hold at the fast corner. The parasitics
-# are given as the command that loads them, and the worst setup and hold
-# slack over every clock and corner are returned.
+# are the placement or global routes' estimate, or the SPEF files of a
+# stem, one for each corner. The worst setup and hold slack over every clock and
+# corner are returned.
 proc report_timing_by_corner {title database parasitics} {
   set stem [string map {" " _} [string tolower $title]]
   foreach corner $::env(CORNERS) {
+    if {$parasitics eq "global_route"} {
+      set load {estimate_parasitics -global_routing}
+    } elseif {$parasitics eq "placement"} {
+      set load {set_wire_rc -clock -layer Metal4; estimate_parasitics -placement}
+    } else {
+      set load [list read_spef ${parasitics}_$corner.spef]
+    }
     set output [run_session timing_${stem}_$corner $corner [list \
       "source flow/load.tcl" \
       "source flow/timing_report.tcl" \
       "read_db $database" \
       "set ::clock_tree_built 1" \
       "load_constraints constraints/func.sdc" \
-      $parasitics \
+      $load \
       [list report_timing_summary $title] \
       [list report_margin_and_limits $title $::env(REPORTS_DIR)/electrical_${stem}_$corner.rpt]]]
     foreach line [split $output "\n"] {

@@ -118,32 +118,9 @@ switch $step {
     }
     load_stage 6_final.odb
 
-    # The database holds the via resistances of the flow's RC estimate
-    # (setRC.tcl gives Via1 2 ohm, the technology LEF 20 ohm), so the
-    # LEF's cut resistances are put back before extraction.
-    set channel [open $::env(TECH_LEF)]
-    set layer ""
-    set cut 0
-    foreach line [split [read $channel] "\n"] {
-      if {[regexp {^LAYER (\S+)} $line -> layer]} {
-        set cut 0
-      } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-      } elseif {$cut && [regexp {^\s+RESISTANCE ([0-9.eE+-]+) ;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        puts "$layer cut resistance $ohms ohm"
-      }
-    }
-    close $channel
-
-    # Nominal extraction with the flow's rules, which have no corner
-    # models. The slow corner takes 12% more capacitance and the fast
-    # one 12% less, the RC corners that sign-off times against.
-    set capacitance_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -res_factor 1.0 -cc_factor $capacitance_factor -gndc_factor $capacitance_factor
-    write_spef $views/${design}_$corner.spef
+    # LEF cut resistances and the corner's capacitance, as in the flow
+    source flow/extraction.tcl
+    extract_corners [list $corner] $views/$design
 
     # Model constraints: the functional ones without the board's driver
     # on the clock pads, whose delay would enter every arc of the model,

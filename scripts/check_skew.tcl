@@ -16,41 +16,11 @@ if {![file exists $database]} {
 read_db $database
 set block [ord::get_db_block]
 
-# A routed database is extracted. Only a tree database in development,
-# which has no signal wires yet, falls back to the placement estimate.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-if {$routed} {
-  # The extraction annotates no timing corner by itself, so it is read
-  # back from its SPEF.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/check_skew_$corner.spef
-  write_spef $spef
-  read_spef $spef
-  utl::redirectStringBegin
-  report_parasitic_annotation
-  set annotation [utl::redirectStringEnd]
-  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
-      || $unannotated > 0.05 * [llength [get_nets *]]} {
-    error "the extracted parasitics miss many nets: $annotation"
-  }
-  puts "Parasitics: extracted from the routed wires"
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer Metal4
-  estimate_parasitics -placement
-  puts "Parasitics: placement estimate, since $database has no signal wires"
-}
+source flow/extraction.tcl
+load_check_parasitics $corner $::env(OBJECTS_DIR)/check_skew
 
 # Skew is read from the nominal arrivals, so the on-chip variation derates
 # of the constraints are taken off.
