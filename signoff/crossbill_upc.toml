@@ -2,6 +2,12 @@ include = "signoff/crossbill_upc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The extra rule decks take over three hours each on this die, and a
+# release leaves them out above 10,000 cells. They run to the end in a
+# design-rule run of their own (runs/closure.rst).
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
