@@ -140,7 +140,11 @@ last flop after 377 clocks. The script fails
 when a scan flop is in no chain, a chain does not run from ``line_data_i[n]``
 to ``cell_data_o[n]``, the chains differ in length by more than one flop, a
 change of clock has no lockup latch, or, given the stitching stage's list, the
-netlist's chains differ from it.
+netlist's chains differ from it. Given the sign-off configuration, it also
+fails when the capture-mode crossing into the boundary register does not name
+exactly the eight chain tails, which move whenever the chains are stitched
+again (``tests/cases/crossings_stale_tail.toml`` names one stale tail and is
+refused).
 
 The lockup latch (sg13g2_dllrq_1) is open while line_clk is low. It holds the
 last line-clock bit while both clocks are high, so a core-clock flop that

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Scan chains traced in a netlist: chain_description.py NETLIST OUT_DIR [--chain-list TSV]"""
+"""Scan chains traced in a netlist: chain_description.py NETLIST OUT_DIR [--chain-list TSV] [--crossings TOML]"""
 
 import argparse
 import json
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -437,6 +438,27 @@ def compare_with_stage(rows, path):
     return problems
 
 
+def register_name(instance):
+    """A flop instance as sign-off names its register: no escapes, no Yosys cell suffix."""
+    return re.sub(r"\$_\w+$", "", instance.replace("\\", ""))
+
+
+def compare_with_crossings(summary, path):
+    """The capture-mode crossing into the boundary register must name exactly the chain tails."""
+    path = Path(path)
+    if not path.is_file():
+        return [f"sign-off configuration {path} is missing"]
+    entries = [entry for entry in tomllib.loads(path.read_text()).get("crossing", [])
+               if entry.get("modes") == ["capture"]]
+    if len(entries) != 1:
+        return [f"{path} has {len(entries)} capture-mode crossings, not one"]
+    listed = set(entries[0].get("from", []))
+    tails = {register_name(entry["last"]) for entry in summary}
+    problems = [f"chain tail {name} is missing from the capture-mode crossing" for name in sorted(tails - listed)]
+    problems += [f"the capture-mode crossing names {name}, which ends no chain" for name in sorted(listed - tails)]
+    return problems
+
+
 def write_outputs(out, rows, summary):
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "scan_chains.tsv", "w") as table:
@@ -468,6 +490,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--chain-list", help="the stitching stage's scan_chains.tsv, to compare with")
+    parser.add_argument("--crossings", help="sign-off configuration whose capture-mode crossing lists the chain tails")
     args = parser.parse_args()
 
     try:
@@ -475,6 +498,8 @@ def main():
         rows, summary, problems = describe(netlist)
         if args.chain_list:
             problems += compare_with_stage(rows, args.chain_list)
+        if args.crossings:
+            problems += compare_with_crossings(summary, args.crossings)
     except NetlistError as error:
         print(f"CHAIN DESCRIPTION FAIL {error}")
         return 1
