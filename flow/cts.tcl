@@ -320,6 +320,52 @@ clock_tree_synthesis -clk_nets $group_nets -sink_clustering_enable -sink_cluster
   -sink_clustering_max_diameter 100 -apply_ndr none \
   -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8
 repair_clock_nets
+
+# The tree builder hangs up to 16 cluster buffers on the root of a large
+# group, twice the fanout limit. Such a net's loads are cut into runs of
+# at most 8 along its longer side, each behind a buffer of its own, before
+# the balancing, which then sees the extra stage.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} continue
+
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set parts [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $parts - 1) / $parts}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set part [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {double([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]]) / [llength $part] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]]) / [llength $part] / $dbu}]
+    set pins [lmap load $part {
+      set iterm [lindex $load 0]
+      sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set name clock_split_$split_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name $name
+    [[lindex $part 0 0] getNet] setSigType CLOCK
+    incr split_count
+  }
+  puts "Clock net [$net getName]: [llength $loads] loads split in $parts"
+}
+puts "Clock fanout: $split_count split buffers"
+
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 foreach net_name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net_name

@@ -140,7 +140,30 @@ extract_in_own_session $first.odb $first
 lassign [report_timing_by_corner "ECO round 1" $first.odb $first] setup hold
 report_hold_buffers
 
-if {$setup < 0.0 || $hold < 0.0} {
+# Slew and capacitance misses that the first round left on the core's
+# pins. The pads drive the board's 5 pF, over their Liberty limit, and
+# stay listed here.
+proc electrical_misses {stem} {
+  set misses 0
+  foreach corner $::env(CORNERS) {
+    set check ""
+    set file [open $::env(REPORTS_DIR)/electrical_${stem}_$corner.rpt]
+    foreach line [split [read $file] "\n"] {
+      if {$line in {"max slew" "max capacitance" "max fanout"}} {
+        set check $line
+      } elseif {$check ne "max fanout" && [string match "*(VIOLATED)" $line] && ![string match "u_pad*" $line]
+                && ![string match "g_cell_data*.u_pad/*" $line]} {
+        incr misses
+      }
+    }
+    close $file
+  }
+  return $misses
+}
+
+set misses [electrical_misses eco_round_1]
+puts "ECO round 1: $misses slew and capacitance misses on core pins"
+if {$setup < 0.0 || $hold < 0.0 || $misses} {
   repair_and_route 2 $first -placement
 }
 
