@@ -29,45 +29,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# The resizer leaves a macro output over its capacitance limit (64 fF):
-# the input FIFO's read data drives flops up to 340 um away, about 80 fF
-# of wire. A macro output whose net spans more than 200 um therefore
-# gets a buffer beside the macro pin.
-proc buffer_long_macro_outputs {} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
-      set xs {}
-      set ys {}
-      foreach pin [$net getITerms] {
-        lassign [$pin getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-      if {$span < 200.0} continue
-
-      set loads [lmap pin [$net getITerms] {
-        if {$pin eq $iterm} continue
-        sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-      }]
-      lassign [$iterm getAvgXY] found x y
-      incr count
-      set target [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
-      insert_buffer -buffer_cell sg13g2_buf_4 {*}$target -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name macro_output_buffer_$count -net_name macro_output_net_$count
-    }
-  }
-  puts "Buffered $count macro outputs"
-}
-
 # The extraction is read over an estimate. The resizer then times the
 # nets that it leaves on their extracted wires, and the nets that it
 # changes on the estimate; with the SPEF alone it took those for nets
@@ -87,7 +48,6 @@ proc repair_and_route {round parasitics estimate} {
   }
 
   global_route -start_incremental
-  buffer_long_macro_outputs
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3 -repair_tns 100 -verbose
 

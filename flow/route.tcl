@@ -18,6 +18,62 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The resizer leaves a macro output over its capacitance limit (64 fF):
+# the input FIFO's read data drives flops up to 340 um away, about 80 fF
+# of wire. A macro output whose net spans more than 200 um therefore
+# gets a buffer just off the macro pin before global routing, which
+# legalization moves into the nearest free site. The buffer is made in the
+# database, because insert_buffer crashes in the legalizer on this
+# database (SIGFPE in pointOffMacro).
+proc buffer_long_macro_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getBTerms]]} continue
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span < 200.0} continue
+
+      incr count
+      set buffer [odb::dbInst_create $block $master macro_output_buffer_$count]
+      set output [odb::dbNet_create $block macro_output_net_$count]
+      foreach pin [$net getITerms] {
+        if {$pin eq $iterm} continue
+        $pin disconnect
+        $pin connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      lassign [$iterm getAvgXY] found x y
+      set box [$inst getBBox]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - 4 * $dbu}]
+      } else {
+        set y [expr {[$box yMax] + $dbu}]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "Buffered $count macro outputs"
+}
+
+buffer_long_macro_outputs
+detailed_placement
+check_placement -verbose
+
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
