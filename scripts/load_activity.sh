@@ -80,7 +80,7 @@ sources=("$netlist" tb/crossbill_upc_tb.sv "$out/load_trace.sv" "$out/cells.v" "
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$kit/sg13g2_io/verilog/sg13g2_io.v")
-options=(--binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL --top-module load_trace)
+options=(--binary -j 4 --timing -Itb -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL --top-module load_trace)
 
 # One model runs each whole run fast. The traced one is built with
 # Verilator's optimizations off, because 5.046 stops with an internal

@@ -7,7 +7,8 @@ netlist=$(realpath -ms "${1:-$root/build/flow/6_final.v}")
 chain_list=$(realpath -ms "${2:-$root/build/flow/scan_chains.tsv}")
 cd "$root"
 
-kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+source scripts/gate_sim.sh
+
 out=${SCAN_SHIFT_DIR:-build/scan_shift}
 mkdir -p "$out"
 
@@ -65,39 +66,15 @@ lengths=$(awk -F '\t' '
     }
   }' "$chain_list") || { echo "SCAN SHIFT FAIL chain list $chain_list"; exit 1; }
 
-# With zero delays, a flop behind more clock buffers than the flop before it
-# can take that flop's new value, depending on the order in which Icarus
-# evaluates the edge. Flop and latch outputs get 100 ps in a copy of the cell
-# models, so every clock edge settles first.
-sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
-    -e 's/not (int_fwire_IQN, int_fwire_IQ);/not #0.1 (int_fwire_IQN, int_fwire_IQ);/' \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$out/sg13g2_stdcell.v"
-if [ "$(grep -c '#0.1 (' "$out/sg13g2_stdcell.v")" -ne 21 ]; then
+delayed_cell_models "$out" || {
   echo "SCAN SHIFT FAIL the cell models no longer match the output delay edit"
   exit 1
-fi
-
-# Bond pads carry no logic and the kit has no model of them.
-for pad in $(grep -o '^ *bondpad_[0-9a-z_]* ' "$netlist" | sort -u); do
-  echo "module $pad (inout pad); endmodule"
-done > "$out/bondpads.v"
-
-sram=()
-for macro in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'); do
-  sram+=("$kit/sg13g2_sram/verilog/$macro.v")
-done
+}
+bondpad_models "$netlist" "$out"
 
 echo "netlist $netlist"
 echo "chain list $chain_list"
-iverilog -g2012 -DFUNCTIONAL -o "$out/sim.vvp" -s scan_shift_tb \
-  tb/scan_shift_tb.sv "$netlist" \
-  "${sram[@]}" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$out/sg13g2_stdcell.v" \
-  "$kit/sg13g2_io/verilog/sg13g2_io.v" \
-  "$out/bondpads.v" > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; exit 1; }
+icarus_compile "$out" scan_shift_tb "$out/sg13g2_stdcell.v" tb/scan_shift_tb.sv "$netlist" "$out/bondpads.v" || exit 1
 
 timeout 600 vvp -n "$out/sim.vvp" $lengths | tee "$out/sim.log"
 grep -q "^SCAN SHIFT PASS" "$out/sim.log"

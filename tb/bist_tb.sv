@@ -41,107 +41,51 @@ module bist_tb;
     return 512;
   endfunction
 
-  // pins
-  logic        line_clk_i = 1'b0;
-  logic        line_valid_i = 1'b0;
-  logic [31:0] line_data_i = '0;
-  wire         cell_clk_o;
-  wire         cell_soc_o;
-  wire  [31:0] cell_data_o;
-  logic        core_clk_i = 1'b0;
-  logic        rst_n_i = 1'b1;
-  logic        spi_sclk_i = 1'b0;
-  logic        spi_cs_n_i = 1'b1;
-  logic        spi_mosi_i = 1'b0;
-  wire         spi_miso_o;
-  logic        tck_i = 1'b0;
-  logic        tms_i = 1'b1;
-  logic        tdi_i = 1'b0;
-  logic        trst_n_i = 1'b1;
-  logic        scan_en_i = 1'b0;
-  wire         tdo_o;
+  `include "crossbill_upc_ports.svh"
 
   pullup (tdo_o);
-
-  crossbill_upc dut (.*);
 
   always #(CORE_PERIOD / 2.0) core_clk_i = !core_clk_i;
   always #(LINE_PERIOD / 2.0) line_clk_i = !line_clk_i;
 
-  // macro BIST pins
-  wire [MACROS-1:0] bist_en_pin;
-  wire [MACROS-1:0] a_access;
-  wire [MACROS-1:0] b_access;
-
-  assign bist_en_pin[0] = dut.\u_core.u_cell_buffer.u_input_fifo.u_macro.g_256x32.u_macro .A_BIST_EN;
-  assign bist_en_pin[1] = dut.\u_core.u_cell_buffer.u_output_fifo.u_macro.g_256x32.u_macro .A_BIST_EN;
-  assign bist_en_pin[2] = dut.\u_core.u_pipeline.u_policer.u_contract.g_1024x64.u_macro .A_BIST_EN;
-  assign bist_en_pin[3] = dut.\u_core.u_pipeline.u_policer.u_peak_state.g_1024x32.u_macro .A_BIST_EN;
-  assign bist_en_pin[4] = dut.\u_core.u_pipeline.u_policer.u_sustained_state.g_1024x32.u_macro .A_BIST_EN;
-  assign bist_en_pin[5] = dut.\u_core.u_pipeline.u_policer.u_passed_counter.g_1024x32.u_macro .A_BIST_EN;
-  assign bist_en_pin[6] = dut.\u_core.u_pipeline.u_policer.u_nonconforming_counter.g_1024x32.u_macro .A_BIST_EN;
-  assign bist_en_pin[7] = dut.\u_core.u_pipeline.u_lookup.g_way[0].u_way.u_table.g_512x64.u_macro .A_BIST_EN;
-  assign bist_en_pin[8] = dut.\u_core.u_pipeline.u_lookup.g_way[1].u_way.u_table.g_512x64.u_macro .A_BIST_EN;
-  assign bist_en_pin[9] = dut.\u_core.u_pipeline.u_lookup.g_way[2].u_way.u_table.g_512x64.u_macro .A_BIST_EN;
-  assign bist_en_pin[10] = dut.\u_core.u_pipeline.u_lookup.g_way[3].u_way.u_table.g_512x64.u_macro .A_BIST_EN;
-
-  assign a_access[0] = dut.\u_core.u_cell_buffer.u_input_fifo.u_macro.g_256x32.u_macro .A_BIST_MEN;
-  assign a_access[1] = dut.\u_core.u_cell_buffer.u_output_fifo.u_macro.g_256x32.u_macro .A_BIST_MEN;
-  assign a_access[2] = dut.\u_core.u_pipeline.u_policer.u_contract.g_1024x64.u_macro .A_BIST_MEN;
-  assign a_access[3] = dut.\u_core.u_pipeline.u_policer.u_peak_state.g_1024x32.u_macro .A_BIST_MEN;
-  assign a_access[4] = dut.\u_core.u_pipeline.u_policer.u_sustained_state.g_1024x32.u_macro .A_BIST_MEN;
-  assign a_access[5] = dut.\u_core.u_pipeline.u_policer.u_passed_counter.g_1024x32.u_macro .A_BIST_MEN;
-  assign a_access[6] = dut.\u_core.u_pipeline.u_policer.u_nonconforming_counter.g_1024x32.u_macro .A_BIST_MEN;
-  assign a_access[7] = dut.\u_core.u_pipeline.u_lookup.g_way[0].u_way.u_table.g_512x64.u_macro .A_BIST_MEN;
-  assign a_access[8] = dut.\u_core.u_pipeline.u_lookup.g_way[1].u_way.u_table.g_512x64.u_macro .A_BIST_MEN;
-  assign a_access[9] = dut.\u_core.u_pipeline.u_lookup.g_way[2].u_way.u_table.g_512x64.u_macro .A_BIST_MEN;
-  assign a_access[10] = dut.\u_core.u_pipeline.u_lookup.g_way[3].u_way.u_table.g_512x64.u_macro .A_BIST_MEN;
-
-  assign b_access[0] = dut.\u_core.u_cell_buffer.u_input_fifo.u_macro.g_256x32.u_macro .B_BIST_MEN;
-  assign b_access[1] = dut.\u_core.u_cell_buffer.u_output_fifo.u_macro.g_256x32.u_macro .B_BIST_MEN;
-  assign b_access[2] = 1'b0;
-  assign b_access[3] = dut.\u_core.u_pipeline.u_policer.u_peak_state.g_1024x32.u_macro .B_BIST_MEN;
-  assign b_access[4] = dut.\u_core.u_pipeline.u_policer.u_sustained_state.g_1024x32.u_macro .B_BIST_MEN;
-  assign b_access[5] = dut.\u_core.u_pipeline.u_policer.u_passed_counter.g_1024x32.u_macro .B_BIST_MEN;
-  assign b_access[6] = dut.\u_core.u_pipeline.u_policer.u_nonconforming_counter.g_1024x32.u_macro .B_BIST_MEN;
-  assign b_access[10:7] = 4'b0;
-
+  // macro BIST pins, and the data bit that +stuck_macro holds at 0
+  //
   // A two-port macro gets the bit stuck on both ports, since BIST reads
   // the FIFOs through port A and the policer macros through port B.
-  task automatic stick_data_bit(input int macro);
-    case (macro)
-      0: begin
-        force dut.\u_core.u_cell_buffer.u_input_fifo.u_macro.g_256x32.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-        force dut.\u_core.u_cell_buffer.u_input_fifo.u_macro.g_256x32.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
-      end
-      1: begin
-        force dut.\u_core.u_cell_buffer.u_output_fifo.u_macro.g_256x32.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-        force dut.\u_core.u_cell_buffer.u_output_fifo.u_macro.g_256x32.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
-      end
-      2: force dut.\u_core.u_pipeline.u_policer.u_contract.g_1024x64.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      3: begin
-        force dut.\u_core.u_pipeline.u_policer.u_peak_state.g_1024x32.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-        force dut.\u_core.u_pipeline.u_policer.u_peak_state.g_1024x32.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
-      end
-      4: begin
-        force dut.\u_core.u_pipeline.u_policer.u_sustained_state.g_1024x32.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-        force dut.\u_core.u_pipeline.u_policer.u_sustained_state.g_1024x32.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
-      end
-      5: begin
-        force dut.\u_core.u_pipeline.u_policer.u_passed_counter.g_1024x32.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-        force dut.\u_core.u_pipeline.u_policer.u_passed_counter.g_1024x32.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
-      end
-      6: begin
-        force dut.\u_core.u_pipeline.u_policer.u_nonconforming_counter.g_1024x32.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-        force dut.\u_core.u_pipeline.u_policer.u_nonconforming_counter.g_1024x32.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
-      end
-      7: force dut.\u_core.u_pipeline.u_lookup.g_way[0].u_way.u_table.g_512x64.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      8: force dut.\u_core.u_pipeline.u_lookup.g_way[1].u_way.u_table.g_512x64.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      9: force dut.\u_core.u_pipeline.u_lookup.g_way[2].u_way.u_table.g_512x64.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      10: force dut.\u_core.u_pipeline.u_lookup.g_way[3].u_way.u_table.g_512x64.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      default: ;
-    endcase
-  endtask
+  wire  [MACROS-1:0] bist_en_pin;
+  wire  [MACROS-1:0] a_access;
+  wire  [MACROS-1:0] b_access;
+  logic [MACROS-1:0] stuck = '0;
+
+  `define SINGLE_PORT_MACRO(index, macro) \
+    assign bist_en_pin[index] = macro .A_BIST_EN; \
+    assign a_access[index] = macro .A_BIST_MEN; \
+    assign b_access[index] = 1'b0; \
+    always @(posedge stuck[index]) force macro .A_DOUT[STUCK_BIT] = 1'b0;
+
+  `define TWO_PORT_MACRO(index, macro) \
+    assign bist_en_pin[index] = macro .A_BIST_EN; \
+    assign a_access[index] = macro .A_BIST_MEN; \
+    assign b_access[index] = macro .B_BIST_MEN; \
+    always @(posedge stuck[index]) begin \
+      force macro .A_DOUT[STUCK_BIT] = 1'b0; \
+      force macro .B_DOUT[STUCK_BIT] = 1'b0; \
+    end
+
+  `TWO_PORT_MACRO(0, dut.\u_core.u_cell_buffer.u_input_fifo.u_macro.g_256x32.u_macro )
+  `TWO_PORT_MACRO(1, dut.\u_core.u_cell_buffer.u_output_fifo.u_macro.g_256x32.u_macro )
+  `SINGLE_PORT_MACRO(2, dut.\u_core.u_pipeline.u_policer.u_contract.g_1024x64.u_macro )
+  `TWO_PORT_MACRO(3, dut.\u_core.u_pipeline.u_policer.u_peak_state.g_1024x32.u_macro )
+  `TWO_PORT_MACRO(4, dut.\u_core.u_pipeline.u_policer.u_sustained_state.g_1024x32.u_macro )
+  `TWO_PORT_MACRO(5, dut.\u_core.u_pipeline.u_policer.u_passed_counter.g_1024x32.u_macro )
+  `TWO_PORT_MACRO(6, dut.\u_core.u_pipeline.u_policer.u_nonconforming_counter.g_1024x32.u_macro )
+  `SINGLE_PORT_MACRO(7, dut.\u_core.u_pipeline.u_lookup.g_way[0].u_way.u_table.g_512x64.u_macro )
+  `SINGLE_PORT_MACRO(8, dut.\u_core.u_pipeline.u_lookup.g_way[1].u_way.u_table.g_512x64.u_macro )
+  `SINGLE_PORT_MACRO(9, dut.\u_core.u_pipeline.u_lookup.g_way[2].u_way.u_table.g_512x64.u_macro )
+  `SINGLE_PORT_MACRO(10, dut.\u_core.u_pipeline.u_lookup.g_way[3].u_way.u_table.g_512x64.u_macro )
+
+  `undef SINGLE_PORT_MACRO
+  `undef TWO_PORT_MACRO
 
   // run state
   int      failures = 0;
@@ -302,7 +246,7 @@ module bist_tb;
       fail($sformatf("there is no macro %0d to stick a bit in", stuck_macro));
     end else if (stuck_macro >= 0) begin
       $display("data bit %0d of the %0s macro stuck at 0", STUCK_BIT, macro_name(stuck_macro));
-      stick_data_bit(stuck_macro);
+      stuck[stuck_macro] = 1'b1;
     end
 
     // BIST run, DONE polled on the TAP

@@ -57,49 +57,10 @@ module crossbill_upc_tb;
   // rising core_clk_i edge after Update-IR at which DONE rises with the datapath already held
   localparam int BIST_DONE_EDGE = 10253;
 
-  // pins
-  logic        line_clk_i = 1'b0;
-  logic        line_valid_i = 1'b0;
-  logic [31:0] line_data_i = '0;
-  wire         cell_clk_o;
-  wire         cell_soc_o;
-  wire  [31:0] cell_data_o;
-  logic        core_clk_i = 1'b0;
-  logic        rst_n_i = 1'b1;
-  logic        spi_sclk_i = 1'b0;
-  logic        spi_cs_n_i = 1'b1;
-  logic        spi_mosi_i = 1'b0;
-  wire         spi_miso_o;
-  logic        tck_i = 1'b0;
-  logic        tms_i = 1'b1;
-  logic        tdi_i = 1'b0;
-  logic        trst_n_i = 1'b1;
-  logic        scan_en_i = 1'b0;
-  wire         tdo_o;
+  `include "crossbill_upc_ports.svh"
 
   // an undriven TDO reads as one
   pullup (tdo_o);
-
-  crossbill_upc dut (
-    .line_clk_i   (line_clk_i),
-    .line_valid_i (line_valid_i),
-    .line_data_i  (line_data_i),
-    .cell_clk_o   (cell_clk_o),
-    .cell_soc_o   (cell_soc_o),
-    .cell_data_o  (cell_data_o),
-    .core_clk_i   (core_clk_i),
-    .rst_n_i      (rst_n_i),
-    .spi_sclk_i   (spi_sclk_i),
-    .spi_cs_n_i   (spi_cs_n_i),
-    .spi_mosi_i   (spi_mosi_i),
-    .spi_miso_o   (spi_miso_o),
-    .tck_i        (tck_i),
-    .tms_i        (tms_i),
-    .tdi_i        (tdi_i),
-    .trst_n_i     (trst_n_i),
-    .scan_en_i    (scan_en_i),
-    .tdo_o        (tdo_o)
-  );
 
   // case files
   string       test_name;
@@ -819,24 +780,24 @@ module crossbill_upc_tb;
     run_ops(1);
   endtask
 
-  task automatic scenario_reset_line();
-    play_through(1);
-    wait_marker(0);
+  // LINE_RESET set at a marker, with the cells it cuts off dropped
+  task automatic line_reset_at(input int marker, input int cut, input real low_ns);
+    wait_marker(marker);
     monitor_expect_reset();
     spi_write(REG_CONTROL, 64'h1);
     #1000.0;
-    monitor_cut(parameter_word(0));
-    check_outputs_low(2000.0);
+    monitor_cut(cut);
+    check_outputs_low(low_ns);
+  endtask
+
+  task automatic scenario_reset_line();
+    play_through(1);
+    line_reset_at(0, parameter_word(0), 2000.0);
     run_ops(2);
     spi_write(REG_CONTROL, 64'h0);
     wait_delivered(parameter_word(2), 30.0);
     play_through(3);
-    wait_marker(1);
-    monitor_expect_reset();
-    spi_write(REG_CONTROL, 64'h1);
-    #1000.0;
-    monitor_cut(parameter_word(1));
-    check_outputs_low(500.0);
+    line_reset_at(1, parameter_word(1), 500.0);
     wait_marker(2);
     spi_write(REG_CONTROL, 64'h0);
     run_ops(3);
@@ -869,23 +830,25 @@ module crossbill_upc_tb;
     end
   endtask
 
+  // DATAPATH_RESET set at a marker, with the cells it cuts off dropped
+  task automatic datapath_reset_at(input int marker, input int cut);
+    wait_marker(marker);
+    spi_write(REG_CONTROL, 64'h2);
+    #400.0;
+    monitor_cut(cut);
+  endtask
+
   task automatic scenario_reset_datapath();
     logic [63:0] value;
     logic [31:0] before_release;
     play_through(1);
-    wait_marker(0);
-    spi_write(REG_CONTROL, 64'h2);
-    #400.0;
-    monitor_cut(parameter_word(0));
+    datapath_reset_at(0, parameter_word(0));
     spi_write(REG_CONTROL, 64'h0);
     run_ops(2);
     wait_ready(2'b11, 60.0);
     wait_delivered(parameter_word(2), 30.0);
     play_through(3);
-    wait_marker(1);
-    spi_write(REG_CONTROL, 64'h2);
-    #400.0;
-    monitor_cut(parameter_word(1));
+    datapath_reset_at(1, parameter_word(1));
     run_ops(3);
     #(real'(parameter_word(3)) * 1000.0);
     spi_read(REG_TIME, value);
@@ -898,10 +861,7 @@ module crossbill_upc_tb;
     play_through(5);
 
     // set and released while the line clock is stopped
-    wait_marker(2);
-    spi_write(REG_CONTROL, 64'h2);
-    #400.0;
-    monitor_cut(parameter_word(21));
+    datapath_reset_at(2, parameter_word(21));
     spi_write(REG_CONTROL, 64'h0);
     run_ops(5);
     wait_segment(6);
@@ -910,7 +870,8 @@ module crossbill_upc_tb;
     run_ops(1);
   endtask
 
-  task automatic scenario_delineation();
+  // delineation and line_stop: host operations at each marker
+  task automatic scenario_ops_at_markers();
     play_through(1);
     for (int marker = 0; marker < parameter_word(2); marker++) begin
       wait_marker(marker);
@@ -1017,17 +978,6 @@ module crossbill_upc_tb;
     end
   endtask
 
-  task automatic scenario_line_stop();
-    play_through(1);
-    for (int marker = 0; marker < parameter_word(2); marker++) begin
-      wait_marker(marker);
-      run_ops(2 + marker);
-    end
-    wait_segment(2);
-    wait_all_delivered(50.0);
-    run_ops(1);
-  endtask
-
   // JTAG
   function automatic logic [BOUNDARY_CELLS-1:0] pad_inputs();
     return {{(BOUNDARY_CELLS - FIRST_OUTPUT_CELL){1'b0}}, scan_en_i, spi_mosi_i, spi_cs_n_i, spi_sclk_i, rst_n_i, core_clk_i,
@@ -1048,12 +998,32 @@ module crossbill_upc_tb;
     end
   endtask
 
+  task automatic check_idcode(input string after);
+    logic [127:0] captured;
+    jtag_scan(1'b0, 32, 128'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after %0s reads %08x", after, captured[31:0]));
+    end
+  endtask
+
+  // boundary-register scan that captures the input pads and the given output cells
+  task automatic boundary_scan(input string instruction, input logic [BOUNDARY_CELLS-1:0] output_cells,
+                               input logic [BOUNDARY_CELLS-1:0] shift_in);
+    logic [127:0] captured;
+    logic [BOUNDARY_CELLS-1:0] expected;
+    expected = pad_inputs();
+    expected[BOUNDARY_CELLS-1:FIRST_OUTPUT_CELL] = output_cells[BOUNDARY_CELLS-1:FIRST_OUTPUT_CELL];
+    jtag_scan(1'b0, BOUNDARY_CELLS, {{(128 - BOUNDARY_CELLS){1'b0}}, shift_in}, captured);
+    if (captured[BOUNDARY_CELLS-1:0] !== expected) begin
+      fail($sformatf("%0s captured %019x, expected %019x", instruction, captured[BOUNDARY_CELLS-1:0], expected));
+    end
+  endtask
+
   task automatic scenario_jtag();
     logic [127:0] captured;
     logic [127:0] pattern;
     logic [BOUNDARY_CELLS-1:0] first;
     logic [BOUNDARY_CELLS-1:0] second;
-    logic [BOUNDARY_CELLS-1:0] expected;
     logic [BOUNDARY_CELLS-1:0] outputs;
     logic [63:0] value;
     logic unused;
@@ -1062,10 +1032,7 @@ module crossbill_upc_tb;
     // IDCODE after trst_n_i
     jtag_clock(1'b0, 1'b0, unused);
     check_tdo_released("Run-Test/Idle after trst_n_i");
-    jtag_scan(1'b0, 32, 128'h0, captured);
-    if (captured[31:0] !== IDCODE_VALUE) begin
-      fail($sformatf("IDCODE after trst_n_i reads %08x", captured[31:0]));
-    end
+    check_idcode("trst_n_i");
 
     // BYPASS delays TDI by one bit after a captured zero
     jtag_instruction(IR_BYPASS);
@@ -1082,16 +1049,10 @@ module crossbill_upc_tb;
     check_tdo_released("trst_n_i low");
     trst_n_i = 1'b1;
     jtag_clock(1'b0, 1'b0, unused);
-    jtag_scan(1'b0, 32, 128'h0, captured);
-    if (captured[31:0] !== IDCODE_VALUE) begin
-      fail($sformatf("IDCODE after a second trst_n_i reads %08x", captured[31:0]));
-    end
+    check_idcode("a second trst_n_i");
     jtag_instruction(IR_BYPASS);
     jtag_reset();
-    jtag_scan(1'b0, 32, 128'h0, captured);
-    if (captured[31:0] !== IDCODE_VALUE) begin
-      fail($sformatf("IDCODE after Test-Logic-Reset reads %08x", captured[31:0]));
-    end
+    check_idcode("Test-Logic-Reset");
 
     // SAMPLE with both functional clocks held low and known input values
     jtag_instruction(IR_SAMPLE);
@@ -1104,17 +1065,12 @@ module crossbill_upc_tb;
     spi_mosi_i = 1'b1;
     scan_en_i = 1'b1;
     #50.0;
-    expected = pad_inputs();
     outputs = pad_outputs();
-    expected[BOUNDARY_CELLS-1:FIRST_OUTPUT_CELL] = outputs[BOUNDARY_CELLS-1:FIRST_OUTPUT_CELL];
     first = {BOUNDARY_CELLS{1'b0}};
     for (int index = 0; index < BOUNDARY_CELLS; index++) begin
       first[index] = ((index * 7) % 5) < 2;
     end
-    jtag_scan(1'b0, BOUNDARY_CELLS, {{(128 - BOUNDARY_CELLS){1'b0}}, first}, captured);
-    if (captured[BOUNDARY_CELLS-1:0] !== expected) begin
-      fail($sformatf("SAMPLE captured %019x, expected %019x", captured[BOUNDARY_CELLS-1:0], expected));
-    end
+    boundary_scan("SAMPLE", outputs, first);
     check_driven_outputs(outputs, "after PRELOAD");
 
     // EXTEST drives the preloaded values and captures the update stage
@@ -1125,13 +1081,8 @@ module crossbill_upc_tb;
     spi_mosi_i = 1'b0;
     scan_en_i = 1'b0;
     #50.0;
-    expected = pad_inputs();
-    expected[BOUNDARY_CELLS-1:FIRST_OUTPUT_CELL] = first[BOUNDARY_CELLS-1:FIRST_OUTPUT_CELL];
     second = ~first;
-    jtag_scan(1'b0, BOUNDARY_CELLS, {{(128 - BOUNDARY_CELLS){1'b0}}, second}, captured);
-    if (captured[BOUNDARY_CELLS-1:0] !== expected) begin
-      fail($sformatf("EXTEST captured %019x, expected %019x", captured[BOUNDARY_CELLS-1:0], expected));
-    end
+    boundary_scan("EXTEST", first, second);
     check_driven_outputs(second, "EXTEST with the second pattern");
 
     // back to functional outputs
@@ -1230,10 +1181,9 @@ module crossbill_upc_tb;
       "reset_core": scenario_reset_core();
       "reset_line": scenario_reset_line();
       "reset_datapath": scenario_reset_datapath();
-      "delineation": scenario_delineation();
+      "delineation", "line_stop": scenario_ops_at_markers();
       "bist": scenario_bist();
       "jtag": scenario_jtag();
-      "line_stop": scenario_line_stop();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -4,51 +4,28 @@
 
 module fourstate_tb;
 
-  logic        line_clk_i = 1'b0;
-  logic        line_valid_i = 1'b0;
-  logic [31:0] line_data_i = '0;
-  wire         cell_clk_o;
-  wire         cell_soc_o;
-  wire  [31:0] cell_data_o;
-  logic        core_clk_i = 1'b0;
-  logic        rst_n_i = 1'b1;
-  logic        spi_sclk_i = 1'b0;
-  logic        spi_cs_n_i = 1'b1;
-  logic        spi_mosi_i = 1'b0;
-  wire         spi_miso_o;
-  logic        tck_i = 1'b0;
-  logic        tms_i = 1'b1;
-  logic        tdi_i = 1'b0;
-  logic        trst_n_i = 1'b1;
-  logic        scan_en_i = 1'b0;
-  wire         tdo_o;
+  `include "crossbill_upc_ports.svh"
 
   int failures = 0;
-
-  crossbill_upc dut (.*);
 
   always #4.8225 core_clk_i = ~core_clk_i;
   always #6.43 line_clk_i = ~line_clk_i;
 
+  task automatic check(input bit good, input string message);
+    if (!good) begin
+      $display("FOURSTATE FAIL %s at %0t", message, $time);
+      failures++;
+    end
+  endtask
+
   task automatic expect_known(input string what, input logic [33:0] value);
-    if ($isunknown(value)) begin
-      $display("FOURSTATE FAIL %s unknown: %b at %0t", what, value, $time);
-      failures++;
-    end
+    check(!$isunknown(value), $sformatf("%s unknown: %b", what, value));
   endtask
 
-  task automatic expect_float(input string what);
-    if (tdo_o !== 1'bz) begin
-      $display("FOURSTATE FAIL tdo_o %s: %b, expected z at %0t", what, tdo_o, $time);
-      failures++;
-    end
-  endtask
-
-  task automatic expect_driven(input string what);
-    if (tdo_o !== 1'b0 && tdo_o !== 1'b1) begin
-      $display("FOURSTATE FAIL tdo_o %s: %b, expected 0 or 1 at %0t", what, tdo_o, $time);
-      failures++;
-    end
+  // TDO driven to 0 or 1, or else floating
+  task automatic expect_tdo(input string state, input bit driven);
+    check(driven ? !$isunknown(tdo_o) : tdo_o === 1'bz,
+          $sformatf("tdo_o %s: %b, expected %0s", state, tdo_o, driven ? "0 or 1" : "z"));
   endtask
 
   task automatic tck_cycle(input logic tms);
@@ -75,26 +52,26 @@ module fourstate_tb;
     #3000;
 
     check_outputs("after reset");
-    expect_float("in Test-Logic-Reset");
+    expect_tdo("in Test-Logic-Reset", 1'b0);
 
     // Run-Test/Idle, then Select-DR, Capture-DR, Shift-DR on IDCODE
     tck_cycle(1'b0);
-    expect_float("in Run-Test/Idle");
+    expect_tdo("in Run-Test/Idle", 1'b0);
     tck_cycle(1'b1);
     tck_cycle(1'b0);
     tck_cycle(1'b0);
-    #10 expect_driven("in Shift-DR");
+    #10 expect_tdo("in Shift-DR", 1'b1);
     repeat (8) begin
       tck_cycle(1'b0);
-      #10 expect_driven("in Shift-DR");
+      #10 expect_tdo("in Shift-DR", 1'b1);
     end
 
     // Exit1-DR, Update-DR, Run-Test/Idle
     tck_cycle(1'b1);
-    #10 expect_float("in Exit1-DR");
+    #10 expect_tdo("in Exit1-DR", 1'b0);
     tck_cycle(1'b1);
     tck_cycle(1'b0);
-    #10 expect_float("back in Run-Test/Idle");
+    #10 expect_tdo("back in Run-Test/Idle", 1'b0);
 
     check_outputs("after the DR scan");
 

@@ -11,27 +11,7 @@ module scan_shift_tb;
   localparam int STREAM_LENGTH = 4000;
   localparam int MIN_COMPARED = 64;
 
-  logic        tester_clock = 1'b0;
-  wire         line_clk_i = tester_clock;
-  wire         core_clk_i = tester_clock;
-  logic        line_valid_i = 1'b0;
-  logic [31:0] line_data_i = '0;
-  wire         cell_clk_o;
-  wire         cell_soc_o;
-  wire  [31:0] cell_data_o;
-  logic        rst_n_i = 1'b1;
-  logic        spi_sclk_i = 1'b0;
-  logic        spi_cs_n_i = 1'b1;
-  logic        spi_mosi_i = 1'b0;
-  wire         spi_miso_o;
-  logic        tck_i = 1'b0;
-  logic        tms_i = 1'b1;
-  logic        tdi_i = 1'b0;
-  logic        trst_n_i = 1'b1;
-  logic        scan_en_i = 1'b0;
-  wire         tdo_o;
-
-  crossbill_upc dut (.*);
+  `include "crossbill_upc_ports.svh"
 
   int expected [CHAINS];
   int cycles;
@@ -131,8 +111,8 @@ module scan_shift_tb;
         scan_out[chain][cycle] = cell_data_o[chain];
         line_data_i[chain] = scan_in[chain][cycle];
       end
-      #10 tester_clock = 1'b1;
-      #25 tester_clock = 1'b0;
+      #10 {line_clk_i, core_clk_i} = 2'b11;
+      #25 {line_clk_i, core_clk_i} = 2'b00;
       #5;
     end
 
