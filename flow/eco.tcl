@@ -87,22 +87,9 @@ proc repair_and_route {round parasitics estimate} {
   }
 }
 
-# The first round repairs the route stage's wires. Where it leaves a
-# miss on its own extracted wires, mostly hold on nets that it could only
-# estimate, a second round repairs that. The global routes held here no
-# longer reach the pins that the first round added (EST-0026, RSZ-0074),
-# so the second round estimates from placement.
-repair_and_route 1 $::env(RESULTS_DIR)/5_2_route -global_routing
-
-set first $::env(OBJECTS_DIR)/5_3_eco_1
-write_db $first.odb
-extract_in_own_session $first.odb $first
-lassign [report_timing_by_corner "ECO round 1" $first.odb $first] setup hold
-report_hold_buffers
-
-# Slew and capacitance misses that the first round left on the core's
-# pins. The pads drive the board's 5 pF, over their Liberty limit, and
-# stay listed here.
+# Slew and capacitance misses that a round left on the core's pins. The
+# pads drive the board's 5 pF, over their Liberty limit, and stay listed
+# in the report.
 proc electrical_misses {stem} {
   set misses 0
   foreach corner $::env(CORNERS) {
@@ -121,10 +108,28 @@ proc electrical_misses {stem} {
   return $misses
 }
 
-set misses [electrical_misses eco_round_1]
-puts "ECO round 1: $misses slew and capacitance misses on core pins"
-if {$setup < 0.0 || $hold < 0.0 || $misses} {
-  repair_and_route 2 $first -placement
+# The first round repairs the route stage's wires. Where a round leaves a
+# miss on its own extracted wires, the next repairs that, up to three
+# rounds. A net that a round changes is timed on an estimate, so its new
+# wire can still miss: a buf_1 that the second round left on 600 um of
+# rerouted wire showed 2.6 ns of slew. The global routes held here no
+# longer reach the pins that the first round added (EST-0026, RSZ-0074),
+# so later rounds estimate from placement.
+set parasitics $::env(RESULTS_DIR)/5_2_route
+set estimate -global_routing
+foreach round {1 2 3} {
+  repair_and_route $round $parasitics $estimate
+
+  set stem $::env(OBJECTS_DIR)/5_3_eco_$round
+  write_db $stem.odb
+  extract_in_own_session $stem.odb $stem
+  lassign [report_timing_by_corner "ECO round $round" $stem.odb $stem] setup hold
+  report_hold_buffers
+  set misses [electrical_misses eco_round_$round]
+  puts "ECO round $round: $misses slew and capacitance misses on core pins"
+  if {$setup >= 0.0 && $hold >= 0.0 && !$misses} break
+  set parasitics $stem
+  set estimate -placement
 }
 
 save_stage 5_3_eco.odb
