@@ -29,6 +29,47 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# repair_design leaves some slew misses on extracted wires as they were,
+# though it counts their nets as repaired: on the clean build a buf_1 on
+# 600 um of rerouted wire (2.6 ns) and a size-1 NAND on a way's A_MEN. The
+# driver of each such net gets four times its drive, or the most there is.
+proc size_up_slew_drivers {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      dict set iterms [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
+    }
+  }
+
+  set resized {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    if {![dict exists $iterms $name]} continue
+    set net [[dict get $iterms $name] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $resized [$inst getName]] || ![regexp {^(sg13g2_\w+)_([0-9]+)$} $master -> base drive]} continue
+      set choice ""
+      foreach size {2 4 8 16} {
+        if {$size > $drive && [[ord::get_db] findMaster ${base}_$size] ne "NULL"} {
+          set choice ${base}_$size
+          if {$size >= 4 * $drive} break
+        }
+      }
+      if {$choice eq ""} continue
+      $inst swapMaster [[ord::get_db] findMaster $choice]
+      dict set resized [$inst getName] $master
+      puts "Slew: [$inst getName] from $master to $choice for $name"
+    }
+  }
+  return [dict size $resized]
+}
+
 # The extraction is read over an estimate. The resizer then times the
 # nets that it leaves on their extracted wires, and the nets that it
 # changes on the estimate; with the SPEF alone it took those for nets
@@ -50,6 +91,7 @@ proc repair_and_route {round parasitics estimate} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3 -repair_tns 100 -verbose
+  size_up_slew_drivers
 
   # Only new and resized cells are legalized. The others are locked
   # meanwhile, so that their pins stay under their wires.
