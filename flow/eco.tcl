@@ -15,6 +15,20 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 exclude_forwarded_clocks
 
+# The clock-tree stage gives the trunks a rule of double width and
+# spacing. Routed again in this stage's incremental mode, 55 of those
+# nets came out open, with stubs under the minimum area on Metal3 to
+# Metal5, while the router counted no violation. The rule comes off
+# here, and the first round routes the trunks again at the default width.
+set ::reroute {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    dict set ::reroute [$net getName] 1
+  }
+}
+puts "Trunk nets without their non-default rule: [dict size $::reroute]"
+
 # pins of a net, with the master, place and orientation of each cell
 proc net_pins {net} {
   set pins {}
@@ -116,12 +130,14 @@ proc repair_and_route {round parasitics estimate} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
+        && ![dict exists $::reroute $name]} continue
     incr changed
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set ::reroute {}
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   puts "ECO round $round: [llength $held] cells held, $changed nets to route"
   if {$changed} {
