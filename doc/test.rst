@@ -146,6 +146,14 @@ exactly the eight chain tails, which move whenever the chains are stitched
 again (``tests/cases/crossings_stale_tail.toml`` names one stale tail and is
 refused).
 
+Every scan flop's SCE is scan_en_i AND the TAP's test-mode bit, so with
+test mode off no flop takes its scan input. The functional, BIST and JTAG
+constraints rest on that: they leave the scan inputs out of setup (false
+paths in ``constraints/scan_idle.sdc``). ``scripts/scan_enable_check.py``
+traces every SCE pin of the final netlist back through its buffers to that
+AND gate and its two sources, and fails on any other source
+(``tests/cases/scan_enable_bypass.v`` has one flop on the bare pad).
+
 The lockup latch (sg13g2_dllrq_1) is open while line_clk is low. It holds the
 last line-clock bit while both clocks are high, so a core-clock flop that
 clocks late still takes the old bit. It adds no shift stage, since it passes
