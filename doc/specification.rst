@@ -245,7 +245,9 @@ from where its sinks are. Nearby register clock pins are grouped, each group
 gets a buffer among its sinks and a tree of its own, a trunk of placed buffers
 joins the group buffers to the pad, and early groups are delayed to the latest
 group of their clock and edge. The boundary register's groups follow the die's
-sides.
+sides. Every clock buffer drives at most 8 loads, the Liberty fanout limit, so
+a group root that the tree builder gives more cluster buffers is split by
+place into halves before the balancing.
 
 .. list-table::
    :header-rows: 1

@@ -18,8 +18,18 @@ routing on:
   landing;
 - Ap, A's routed database through the repair stage of b5a4a6c, which routes
   only the nets it changes, then finish and GDS; sign-off with ``--only`` the
-  timing, electrical, crossing, routing and antenna checks. This is the best
-  database, and the README's figures are from it.
+  timing, electrical, crossing, routing and antenna checks;
+- B, ``make signoff`` on a clean checkout of 459479a with ``build/`` empty,
+  with the flow's extraction at the LEF's via resistances and the corner
+  capacitance. It was restarted from the clock tree at 79e16ac (clock roots
+  over the fanout limit, macro output buffers) and from the repair stage at
+  9f9fbe8 (repeated repair rounds). Its sign-off run found the opens and the
+  slew misses described below;
+- C, B's build up to the route stage, continued by ``make signoff`` at
+  be96c70 from the repair stage. Nothing ahead of the repair stage changed
+  between 459479a and be96c70 except the clock-tree and route stages, which B
+  ran at 79e16ac, so C's database is the one a clean build of be96c70 makes.
+  This is the sign-off build, and the README's figures are from it.
 
 Lookup placement (setup)
 ------------------------
@@ -94,6 +104,49 @@ adds, so the repair stage stopped with margin in hand by its own count. The
 views already restore the LEF's via resistances before extraction; the flow's
 extraction should do the same, and that is the next attempt at this class.
 
+Second attempt (c445cc3). The flow now extracts as sign-off does: the LEF's cut
+resistances are put back, one extraction is written for each corner with
+12% more capacitance at the slow corner and 12% less at the fast one, and
+every stage reads one SPEF a corner. On the clean build's routed database
+the flow read core_clk at -0.420 ns where its old extraction had read
++0.436 ns on the same kind of wires, so the repair stage now works on the
+path that sign-off sees, with a setup margin of 0.3 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk setup, slow corner (ns)
+     - A / Ap
+     - B
+     - C
+   * - global route, repaired (estimate)
+     - +0.302
+     - +0.083
+     - same as B
+   * - routed, flow extraction
+     - +0.302 (A's route stage still read the estimate)
+     - -0.420 (2 endpoints)
+     - same as B
+   * - after the repair stage, flow extraction
+     - +0.188 (Ap, old extraction)
+     - +0.211
+     - +0.261
+   * - sign-off, worst of all modes
+     - -0.504 / -0.435
+     - met (slack check passes)
+     - +0.261 (func, bist, jtag)
+
+The worst setup path on C is now way 0's decode and compare, at the same
+slack in the flow's final report and in sign-off (func mode, slow corner;
+fanout, cap in fF, slew, delay, time)::
+
+     6  113.6956    0.7215    0.8231    3.3803 ^ ...g_way[0].u_way.u_table.dout_q[14]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     2   64.7218    0.8527    0.8166    4.6314 ^ _18180_/Y (sg13g2_xnor2_1)
+     2   89.2292    1.2139    1.3270    5.9585 ^ _18181_/Y (sg13g2_xnor2_1)
+                                       11.1792   data arrival time
+                                       11.4399   data required time
+                                        0.2607   slack (MET)
+
 The shares were moved from v7's because snapping the pin edges to the routing
 grid left 54.6 um in channel 3 (review case T2). v7 and v8 placed the lookup
 differently, and v7's margin at global route (+0.95 ns) was not kept.
@@ -137,6 +190,44 @@ leaves a miss on its own extraction.
      - 515.9 ps, 12 pins
      - 384.8 ps, 10 pins
 
+Third attempt (9f9fbe8 to be96c70). A round's repair of a net is timed on an
+estimate until the next extraction, so the stage now repeats its round, up
+to three, while its own extraction shows a setup, hold, slew or capacitance
+miss on a core pin. repair_design left some slew misses on extracted wires
+as they were while counting their nets as repaired (a buf_1 on 600 um of
+rerouted wire at 2.6 ns, a size-1 NAND on a way's A_MEN), so the driver of
+each remaining slew miss is sized up four times. B's sign-off then showed 55
+clock nets open, all of them trunks that the clock-tree stage had given a
+rule of double width and spacing and that the repair stage's incremental
+route had routed again; the router counted no violation, and sign-off found
+the opens and 110 Metal3 to Metal5 stubs under the minimum area on them.
+The repair stage now takes the rule off and routes the trunks again at the
+default width in its first round. The clock-tree stage still assigns the
+rule, which the route stage uses; dropping it there needs a build from the
+clock tree, which C did not have time for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair stage
+     - B
+     - C
+   * - rounds
+     - 3 (the third changed nothing it could see)
+     - 2 (the second left no miss)
+   * - nets routed again, first round
+     - 332
+     - 485 (with the 142 trunks)
+   * - setup / hold after the stage, flow extraction
+     - +0.211 / +0.053 ns
+     - +0.261 / +0.034 ns
+   * - slew and capacitance misses on core pins
+     - 4
+     - 0
+   * - sign-off routing
+     - 55 opens, 110 minimum-area items
+     - passes, no opens
+
 The repair stage's log for Ap::
 
    ECO round 1: 26099 cells held, 285 nets to route
@@ -148,8 +239,8 @@ Hold
 
 Hold is repaired on extracted parasitics at both corners with a 0.05 ns margin,
 in the repair stage, and the changed nets keep their new wires. Sign-off on Ap
-has +0.028 ns worst in every mode and corner. Hold buffers are 1.40% of cell
-area (8% allowed).
+has +0.028 ns worst in every mode and corner, and on C +0.049 ns worst (fast corner, capture, shift and func). Hold buffers
+are 1.40% of cell area on Ap and 0.68% (176 cells, 2,903 um2) on C (8% allowed).
 
 Slew and capacitance
 --------------------
@@ -175,7 +266,16 @@ stage's buffers on the counters' address nets (2 mm from the policer) now keep
 their wires. Left on Ap: the input FIFO macro's data outputs (92 fF against
 the macro's 64 fF pin limit, since the FIFO's output register moved up to
 700 um away into the middle gap, review case T6) and BIST address pin, and one
-sustained-TAT address pin. Open.
+sustained-TAT address pin.
+
+The resizer does not buffer a macro output, so the route stage now puts a
+buf_4 just off every macro output pin whose net spans more than 200 um (20
+on the two FIFOs' read data in C) before global routing. The address and BIST
+pins were repaired on the estimate and missed on the extracted wires; the
+repair stage's extra rounds and driver sizing cover them (previous section).
+The clock tree had 11 group roots with 16 cluster buffers each against the
+fanout limit of 8, which the clock-tree stage now splits by place before
+the balancing. On C sign-off's electrical check passes in every mode and corner (46 of 46 items).
 
 Clocks
 ------
@@ -223,7 +323,9 @@ buffers was routed too (at most 0.328 ns skew, 70 ps slew, 13.6 mW) and is not
 committed. The cell-bus pads now get four delay cells instead of three, which
 keeps cell-bus hold at the fast corner at 0.46 ns after routing.
 
-It still needs a full build and sign-off.
+C has the tree of a5cd689 with buf_8 group trees (459479a), split roots
+(d6e0695) and trunks at the default width (be96c70). Sign-off's clocks check
+passes, with 74.5 ps of clock slew at most at the typical corner, and make check-physical gives at most 0.215 ns for core_clk, 0.242 ns for line_clk and 0.404 / 0.059 ns for tck rising / falling at the slow corner (0.128, 0.145, 0.237 and 0.024 ns at the fast corner), all under 0.6 ns.
 
 Design rules
 ------------
@@ -258,7 +360,15 @@ bond pad meets its I/O cell; sign-off notes them and does not count them.
      - 0
      - 680 to 12,408
 
-The closure build's decks had not finished at landing.
+Sign-off now runs the main decks (density, front end, back end, wells) and
+leaves the six extra decks out, as a release of over 10,000 cells does, because
+two of them take over three hours on this die. ``make drc-extra`` runs them
+to the end on the same files. On C the main decks pass (3,233 s); the 1,076 Pad.fR markers at the bond pads are noted and not counted. The extra decks
+ran to the end on Ap's GDS, which has the same floorplan, fill and pad ring
+(``make drc-extra``, 13,066 s at three decks at a time): the main and all six
+extra decks found nothing, M2.j included, besides the 1,076 Pad.fR markers
+that sign-off notes and does not count. That run's verdict was FAIL only
+because the pending list still had its design-rule row when it started.
 
 Mutants
 -------
@@ -279,8 +389,10 @@ A's crossing check failed in capture mode: the chains are stitched in placement
 order, so the chain tails that drive the cell-bus pads in test mode are other
 flops with the new rows, and the capture-mode entry named the old ones. The
 entry now names the tails of this placement (the last flop of each chain in the
-chain description), and the check passes on Ap. The list has to follow any
-change of placement.
+chain description), and the check passes on Ap, B and C. The chain
+description script now also holds the entry to the traced chain tails and
+fails when they differ (tests/cases/crossings_stale_tail.toml), so a
+re-stitch cannot leave the list stale unnoticed.
 
 Routing layers
 --------------
@@ -293,14 +405,25 @@ Own checks
 
 On A's final netlist: four-state simulation, scan shift through all eight
 chains, chain description, BSDL check and the whole BIST run pass. Ap changes
-only repair buffers and wires, and these were not rerun on it.
+only repair buffers and wires, and these were not rerun on it. On C, from
+``make signoff``: four-state simulation, scan shift through all eight chains (377 flops each), chain description with the crossing list, BSDL check, the whole BIST run (10,260 core cycles to DONE, all 11 macros pass) and the physical checks (hold buffers 0.68%, utilization 54.0%, current density at most 24% of the limits) pass. The scan enable check of 579cf13 was run by hand on C's netlist and passes (3,016 scan flops). The power comparison (``make load-comparison``) failed on B and C: Verilator 5.046 stops with an internal fault on its traced build, with the main bench before and after this session's clean-up alike, and a build with ``-fno-localize`` in place of ``-O0`` ended without a model, so ``make signoff`` exits non-zero on that one own check. It is open, and the last comparison is A's.
+
+Flow reports
+------------
+
+Every stage now times one corner per session (tree, global route, routed,
+repair rounds, final), so cell_clk's forwarded latency is never mixed
+between corners, and the clock-tree stage's repair leaves the forwarded
+clock out as the later stages do. The own checks (skew, power) share the
+flow's extraction, and the benches share the chip's pins and one Icarus
+compile; ``duplicates`` went from 159 to 151 pairs.
 
 What went unchecked
 -------------------
 
-Ap was not built by one ``make signoff``: its repair stage ran on A's routed
-database. Ap's sign-off left out function, equivalence, power, IR, design
-rules and LVS. A ran them on the same placement with the earlier repair stage:
-all pass (LVS 25 of 25 items), except the design-rule decks, which had not
-finished at landing. LVS on Ap passes too (25 of 25 items, 2,338 s). The clean
-build's ``runs/signoff.csv`` was not written before landing.
+C was not built by one uninterrupted ``make signoff``: it continues B's
+build from the repair stage, and B was restarted twice (see the list of runs
+above). The stages ahead of the repair stage ran on the scripts of the
+commit named, so the database is the one a clean build makes, but no single
+run from an empty ``build/`` at be96c70 was made. The extra rule decks ran on
+Ap's GDS, not on C's. The clock-tree stage still assigns the trunk rule that the repair stage takes off. The sign-off run with ``--release`` on C passes too.

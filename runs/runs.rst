@@ -128,3 +128,33 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - 0 router violations; decks not run
      - 427,984
      - :doc:`closure`
+   * - closure B, make signoff on a clean checkout
+     - 459479a, restarted from the clock tree at 79e16ac and from the repair stage at 9f9fbe8
+     - GDS, views, sign-off with --record, own checks
+     - +0.211 / +4.243 (flow); setup met (sign-off)
+     - 0
+     - +0.053 (flow); hold met (sign-off)
+     - 0
+     - 0 router violations; main decks pass; 55 clock trunks open (sign-off routing and LVS)
+     - 425,368 after the repair stage
+     - :doc:`closure`
+   * - closure C, B continued from the repair stage
+     - be96c70
+     - GDS, views, sign-off with --record, own checks, release run
+     - +0.261 / +4.613 (flow and sign-off agree on core_clk); SIGNOFF PASS with --record and with --release
+     - 0
+     - +0.049 at the fast corner (sign-off)
+     - 0
+     - 0 router violations; main decks pass; LVS 25 of 25; no opens
+     - 425,323 after the repair stage
+     - :doc:`closure`
+   * - release 1.0, signoff --release on C's database
+     - be96c70
+     - the release bars, every check
+     - +0.261 (sign-off)
+     - 0
+     - +0.049 at the fast corner
+     - 0
+     - main decks pass (3,197 s); extra decks left out above 10,000 cells; LVS 25 of 25
+     - 425,323
+     - :doc:`release_1.0`

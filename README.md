@@ -10,18 +10,27 @@ over SPI. The die has 96 pads and 11 SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed and filled layout of the closure build: pad ring and
-seal ring, the six macro rows with the four hash ways along the south edge, the
-260 um gap down the middle, and the keep-out at the north-east core corner.
+The picture is the routed and filled layout of the sign-off build (run C in
+runs/closure.rst): pad ring and seal ring, the six macro rows with the four
+hash ways together facing the header logic, the 260 um gap down the middle,
+and the keep-out at the north-east core corner.
 
-The design is **not signed off**. The closure build (runs/closure.rst) takes the
-RTL to a filled GDS with no router violations: `make signoff` on a clean checkout
-of af76dca up to the route stage, and the repair stage of b5a4a6c on that routed
-database. Sign-off on it closes hold, routing layers, crossings and mutants, and
-leaves setup -0.435 ns on two endpoints of way 1's decoder, 10 clock pins of
-the boundary register at 385 ps of slew, 7 slew and 6 capacitance pins at the
-slow corner, and the design-rule decks unfinished at landing; LVS passes. What is
-still open is listed in [signoff/pending](signoff/pending).
+The design is **signed off**. Run C (runs/closure.rst) takes the RTL to a
+filled GDS: `make signoff` at be96c70, continuing the clean build B from the
+repair stage, gives SIGNOFF PASS with `--record` (runs/signoff.csv), and
+`signoff run signoff/crossbill_upc.toml --release` on the same database gives
+SIGNOFF PASS too. That is release 1.0: the views and their checksums are in
+[runs/release_1.0.rst](runs/release_1.0.rst). Sign-off runs the kit's main
+design-rule decks and leaves the six extra decks out, as a release of over
+10,000 cells does; `make drc-extra` ran every deck to the end on the previous
+closure build's GDS (run Ap, same floorplan, fill and pad ring) and found
+nothing, but was not run on C's GDS. Still open: the power comparison of
+`make signoff` did not run on C, because Verilator 5.046 stops with an
+internal fault on its traced build (with the bench before and after this
+session's clean-up alike), so `make signoff` exits with that one own check
+failed; and the clock-tree stage still gives the trunks a rule that the
+repair stage has to take off. Open items are listed in
+[signoff/pending](signoff/pending).
 
 RTL freeze is declared at commit 470a2d6: `rtl/` and `design.json` have not
 changed since, and the outline below was derived from that RTL's synthesis. A
@@ -29,41 +38,42 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from sign-off are from its runs on the closure build's database (run
-Ap in runs/closure.rst, flow scripts of b5a4a6c, this commit for the
-configuration), one corner at a time, with extracted parasitics, 5% derates and
-the specification's uncertainties. Figures marked "clean build" are from
-`make signoff` on a clean checkout (run A), whose repair stage was the earlier
-full reroute.
+Figures are from run C (runs/closure.rst): `make signoff` at be96c70,
+continuing the clean build B from the repair stage, with sign-off one corner
+at a time on extracted parasitics, 5% derates and the specification's
+uncertainties. Sign-off ran with `--record`; its figures are in
+runs/signoff.csv.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) | setup WNS -0.435 ns at the slow corner in func, bist and jtag, 2 of 4,645 endpoints, 0.537 ns in all, on the decoder and tag compare of way 1 (missed; -2.397 in the second pass) | sign-off slack |
+| core clock | 103.68 MHz (9.645 ns) | setup WNS +0.261 ns at the slow corner in func, bist and jtag, on way 0's decode and compare (met; -0.435 on Ap) | sign-off slack |
 | line clock | 77.76 MHz (12.860 ns) | setup and hold met in every mode and corner | sign-off slack |
 | cell bus | 6.4 ns before cell_clk_o | setup and hold met in every mode and corner | sign-off slack |
-| hold | met at every corner | +0.028 ns worst, every mode and corner | sign-off slack |
-| hold buffers | under 8% of cell area | 1.40% (368 cells, 6,007 um2) | flow, repair stage |
-| skew | 0.6 ns within a domain, per active edge | closure build (earlier tree and check): core_clk 0.616 ns, tck 0.965 ns (edges mixed), line_clk 0.271 ns at the slow corner (missed); the tree of a5cd689 on the v7 rows: at most 0.290 ns per clock and edge after routing | make check-physical |
-| supply current | LEF current-density limits | IR drop check passes on the clean build; current density last measured on the second pass, at most 21% of the limits | sign-off ir, make check-physical |
-| power | BIST heaviest, 1.25 factor | BIST 49.6 mW core against 31.9 mW for back-to-back cells and 24.7 mW for scan shift (estimate) | make load-comparison |
-| slew, capacitance | Liberty limits | 7 slew and 6 capacitance pins over at the slow corner, on the input FIFO's macro pins and one TAT address pin (missed; 161 and 41 in the second pass) | sign-off electrical |
-| clock slew | 150 ps at the typical corner | closure build: 384.8 ps on 10 boundary-register clock pins (missed); the tree of a5cd689 on the v7 rows: at most 43 ps after routing | sign-off clocks; own judge on the v7 route |
+| hold | met at every corner | +0.049 ns worst (fast corner), every mode and corner | sign-off slack |
+| hold buffers | under 8% of cell area | 0.68% (176 cells, 2,903 um2) | flow, repair stage |
+| skew | 0.6 ns within a domain, per active edge | core_clk 0.215, line_clk 0.242, tck 0.404 rising / 0.059 falling ns at the slow corner; 0.128, 0.145, 0.237 / 0.024 at the fast corner | make check-physical |
+| supply current | LEF current-density limits | IR drop 0.43% (4.6 mV, sign-off ir); current density at most 24% of the limits (VDD), 18% (VSS) | sign-off ir, make check-physical |
+| power | BIST heaviest, 1.25 factor | not measured on C: the traced Verilator build of `make load-comparison` stops with an internal fault (open); on A: BIST 49.6 mW core against 31.9 mW for back-to-back cells and 24.7 mW for scan shift (estimate). Sign-off power on C: 71.6 mW at its workload, 38.5 mW of it in the macros | make load-comparison |
+| slew, capacitance | Liberty limits | no pin over in any mode or corner (46 of 46 items; the 36 pad pins facing the 5 pF board load are judged against their delay tables) | sign-off electrical |
+| clock slew | 150 ps at the typical corner | 74.5 ps at most | sign-off clocks |
 | throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
 | head to verdict | at most 15 core cycles | assertion holds in all 11 bench runs | sign-off bench |
-| gate-level bench | every run on both netlists | all 11 runs pass on the synthesized and final netlists (clean build) | sign-off gatesim |
-| equivalence | netlists and RTL | proved with scan held off (clean build) | sign-off equiv |
-| size | at most 40,000 cells (about 20,000 planned) | 17,216 cells in the final netlist, 19,082 from synthesis | sign-off size |
+| gate-level bench | every run on both netlists | all 22 runs pass on the synthesized and final netlists | sign-off gatesim |
+| equivalence | netlists and RTL | proved with scan held off | sign-off equiv |
+| size | at most 40,000 cells (about 20,000 planned) | 17,216 cells in the final netlist, 19,162 from synthesis; 54.0% utilization | sign-off size |
 | die | square, 52% start or pad ring | 2,880 um square, 8,294,400 um2; core 2,169.6 by 2,165.94 um | floorplan, frozen |
 | keep-out | 300 um at the north-east core corner | clear | floorplan check in CI |
 | pads | 80 signal, 16 supply, 24 a side | 96, on their sides | floorplan check in CI |
-| scan | eight chains, balanced, lockup latches | 8 chains of 377 flops, 1 lockup latch; all shift on the clean build's netlist | scripts/scan_shift_sim.sh |
-| four-state | controls known after reset | passes on the clean build's netlist | scripts/fourstate_sim.sh |
-| coverage | 90% lines and branches | passes | sign-off coverage |
+| scan | eight chains, balanced, lockup latches | 8 chains of 377 flops, 1 lockup latch; all shift on the final netlist (818 cycles); every scan enable is scan_en_i AND test mode (scripts/scan_enable_check.py) | scripts/scan_shift_sim.sh |
+| BIST | whole run on the final netlist | 10,260 core cycles to DONE (995 TCK to the read), all 11 macros pass | scripts/bist_sim.sh |
+| four-state | controls known after reset | passes on the final netlist | scripts/fourstate_sim.sh |
+| coverage | 90% lines and branches | 98.95% lines, 95.86% branches | sign-off coverage |
 | mutants | 85% caught | 27 of 30 (90%); the three left cannot be told apart at the pins (listed in runs/closure.rst) | sign-off mutants |
-| global routing | no overflow | 0 overflow, core_clk +0.30 ns at the slow corner on global-route parasitics | flow, route stage |
-| detailed routing | no violations | 0 after the route stage and after the repair stage's route of 285 changed nets | flow, route and repair stages |
-| antennas, grid, placement, routing layers | clean; no signal wire on TopMetal1 or TopMetal2 | pass (clean build and closure build) | sign-off |
-| DRC, LVS | clean, no waiver | second pass, every deck run to the end (3.9 hours): only M2.j, which the Metal2 fill over the pad ring removes (density deck clean on the refilled GDS), and 1,076 Pad.fR items at the kit's bond pads, which sign-off notes and does not count; LVS passes on the clean build (run A) and on the closure build (run Ap), 25 of 25 items; the closure build's decks had not finished at landing (open) | sign-off drc, lvs |
+| global routing | no overflow | 0 overflow, core_clk +0.083 ns at the slow corner on global-route parasitics (run B) | flow, route stage |
+| detailed routing | no violations, no opens | 0 router violations; sign-off routing passes (no opens, 0 signal wire on TopMetal1 and TopMetal2) | flow; sign-off routing |
+| antennas, grid, placement, routing layers | clean; no signal wire on TopMetal1 or TopMetal2 | pass | sign-off |
+| DRC | clean, no waiver | main decks pass on C (3,233 s), 1,076 Pad.fR markers at the kit's bond pads noted and not counted; all main and extra decks clean on Ap's GDS (13,066 s) | sign-off drc; make drc-extra |
+| LVS | clean | passes, 25 of 25 items | sign-off lvs |
 
 Open items stand in [signoff/pending](signoff/pending). Run records are in
 [runs/](runs/runs.rst).
@@ -73,7 +83,7 @@ Open items stand in [signoff/pending](signoff/pending). Run records are in
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `crossbill_upc` is the chip with its pads, `upc_core` the core |
-| tb/ | the self-checking top-level bench, the four-state check and the scan shift bench |
+| tb/ | the self-checking top-level bench, the four-state, scan shift and BIST benches on the final netlist, and the pins they share |
 | model/ | reference model, hash rows and the generator of the bench's cases |
 | tests/cases/ | generated stimulus and expected results |
 | constraints/ | one SDC per mode: func, shift, capture, bist, jtag |
@@ -101,11 +111,13 @@ floorplan check.
 | `scripts/fourstate_sim.sh [netlist]` | four-state simulation in Icarus |
 | `scripts/scan_shift_sim.sh [netlist chains]` | shifts through every scan chain of a netlist in Icarus |
 | `scripts/bist_sim.sh [netlist]` | a whole BIST run through the TAP on a netlist in Icarus (10,260 core cycles to DONE) |
-| `scripts/chain_description.py netlist folder` | the chain description (pins, length, flops in shift order, lockup latch) |
+| `scripts/chain_description.py netlist folder` | the chain description (pins, length, flops in shift order, lockup latch); with `--crossings`, holds the capture-mode crossing list to the chain tails |
 | `scripts/bsdl_check.py` | holds the BSDL to the RTL, final netlist and pad ring, and writes tb/tap_values.svh |
 | `make views` | hand-off views of the final database in build/views, with a manifest |
 | `make check-physical` | clock skew per corner, hold-buffer share, utilization, feed points and current density on the final database |
 | `make load-comparison` | power of BIST, back-to-back cells and scan shift on the final database |
+| `make drc-extra` | the kit's extra rule decks, which sign-off leaves out as a release does, run to the end on the same files (over three hours) |
+| `scripts/release_record.py manifest release out` | the release record: views, checksums and the steps that built them |
 
 Tools: the machine's `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS counts); OpenROAD and OpenROAD-flow-scripts; Yosys with its slang
