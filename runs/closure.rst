@@ -406,7 +406,7 @@ Own checks
 On A's final netlist: four-state simulation, scan shift through all eight
 chains, chain description, BSDL check and the whole BIST run pass. Ap changes
 only repair buffers and wires, and these were not rerun on it. On C, from
-``make signoff``: four-state simulation, scan shift through all eight chains (377 flops each), chain description with the crossing list, BSDL check, the whole BIST run (10,260 core cycles to DONE, all 11 macros pass) and the physical checks (hold buffers 0.68%, utilization 54.0%, current density at most 24% of the limits) pass. The scan enable check of 579cf13 was run by hand on C's netlist and passes (3,016 scan flops). The power comparison (``make load-comparison``) failed on B and C: Verilator 5.046 stops with an internal fault on its traced build, with the main bench before and after this session's clean-up alike, and a build with ``-fno-localize`` in place of ``-O0`` ended without a model, so ``make signoff`` exits non-zero on that one own check. It is open, and the last comparison is A's.
+``make signoff``: four-state simulation, scan shift through all eight chains (377 flops each), chain description with the crossing list, BSDL check, the whole BIST run (10,260 core cycles to DONE, all 11 macros pass) and the physical checks (hold buffers 0.68%, utilization 54.0%, current density at most 24% of the limits) pass. The scan enable check of 579cf13 was run by hand on C's netlist and passes (3,016 scan flops). The power comparison (``make load-comparison``) failed on B and C: Verilator 5.046 stops with an internal fault on its traced build, with the main bench of bf19f2a and the one before it alike, and a build with ``-fno-localize`` in place of ``-O0`` ended without a model, so ``make signoff`` exits non-zero on that one own check. It is open, and the last comparison is A's.
 
 Flow reports
 ------------

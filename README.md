@@ -26,8 +26,8 @@ design-rule decks and leaves the six extra decks out, as a release of over
 closure build's GDS (run Ap, same floorplan, fill and pad ring) and found
 nothing, but was not run on C's GDS. Still open: the power comparison of
 `make signoff` did not run on C, because Verilator 5.046 stops with an
-internal fault on its traced build (with the bench before and after this
-session's clean-up alike), so `make signoff` exits with that one own check
+internal fault on its traced build (with the main bench of bf19f2a and the one
+before it alike), so `make signoff` exits with that one own check
 failed; and the clock-tree stage still gives the trunks a rule that the
 repair stage has to take off. Open items are listed in
 [signoff/pending](signoff/pending).
