@@ -31,28 +31,13 @@ set_load 5.0 [all_outputs]
 
 # Every crossing between the core, line and TCK domains enters a
 # synchronizer wrapper, whose first stage takes the Gray pointers, the
-# toggles and the level flags alike.
+# toggles and the level flags alike. Whether the launch clock is
+# asynchronous depends on the mode, so the modes constrain these pins.
 set first_stages [get_pins -of_objects [get_cells *.sync_stage1*] -filter "name == D"]
-
-# Crossings into a synchronizer are bounded by one core period, so that
-# the second stage sees a settled value. Launch and capture clocks are
-# asynchronous, so there is no hold relation.
-set_max_delay -ignore_clock_latency 9.645 -to $first_stages
-# Asynchronous launch and capture, as above.
-set_false_path -hold -to $first_stages
 
 # The boundary register samples the pads and the core outputs in
 # Capture-DR, asynchronously to the core and line clocks. The same set
 # holds the BIST data register, whose FAIL bits are qualified by the
-# synchronized DONE, and the first stage of DONE's synchronizer.
+# synchronized DONE, and the first stage of DONE's synchronizer. The
+# modes constrain these pins too.
 set tap_data [get_pins -of_objects [all_registers -cells -clock tck] -filter "name == D"]
-
-# Bounded like a synchronizer input, because a sample is taken at an
-# arbitrary point of the functional clocks. The bound covers the core
-# and line registers, the two clock pads, which are sampled too, and in
-# the functional mode the line input pins, whose budget then counts from
-# line_clk_i at the pin. Without it the pads would be timed against TCK
-# on two edges 0.14 ns apart.
-set_max_delay -ignore_clock_latency 9.645 -from [get_clocks {core_clk line_clk}] -to $tap_data
-# Asynchronous launch and capture, as above.
-set_false_path -hold -from [get_clocks {core_clk line_clk}] -to $tap_data

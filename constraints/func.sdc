@@ -12,6 +12,7 @@ set_clock_uncertainty -setup 3.000 [get_clocks tck]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
 source constraints/common.sdc
+source constraints/asynchronous.sdc
 
 # The TAP holds no test instruction in normal operation.
 set_case_analysis 0 [register_output u_core.u_tap.test_mode*]

@@ -9,6 +9,7 @@ set_clock_uncertainty -setup 3.000 [get_clocks tck]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
 source constraints/common.sdc
+source constraints/asynchronous.sdc
 
 # EXTEST is not the scan instruction.
 set_case_analysis 0 [register_output u_core.u_tap.test_mode*]

@@ -1,7 +1,7 @@
 # Scan test at 20 MHz, shared by the shift and capture modes
 
 # One tester clock drives both clock pads, so the core and line domains
-# are timed as one.
+# are timed as one, synchronizer inputs included.
 create_clock -name core_clk -period 50.0 [get_ports core_clk_i]
 create_clock -name line_clk -period 50.0 [get_ports line_clk_i]
 create_clock -name tck -period 100.0 [get_ports tck_i]
@@ -17,6 +17,9 @@ set_case_analysis 1 [register_output u_core.u_tap.test_mode*]
 # SCAN_MODE is not the EXTEST instruction.
 set_case_analysis 0 [register_output u_core.u_tap.extest*]
 
-set budgeted_ports {}
-set held_ports [get_ports scan_en_i]
-source constraints/unbudgeted.sdc
+# The tester holds TCK still while it scans, so the TAP's registers
+# launch nothing into the core's synchronizers.
+set_false_path -hold -from [get_clocks tck] -to $first_stages
+# TCK still, as above, so the boundary register, the BIST data register
+# and DONE's synchronizer capture nothing.
+set_false_path -hold -from [get_clocks {core_clk line_clk}] -to $tap_data

@@ -193,7 +193,10 @@ Shift and capture at 20 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One tester clock of 50 ns drives both ``core_clk_i`` and ``line_clk_i``, and
-the scan constraints time the two domains as one at that period. Every cycle
+the scan constraints time the two domains as one at that period, with setup
+and hold into the synchronizer first stages like any other register.
+``make scan-timing`` fails where a constraint cuts either of these scan-mode
+checks or the scan enable's path. Every cycle
 follows the same order:
 
 .. list-table:: One 50 ns tester cycle
@@ -218,9 +221,11 @@ follows the same order:
 
 ``scan_en_i`` rises again at 0 ns of the cycle after the capture, which is
 the first shift cycle of the next pattern. It changes only while both clocks
-are low, 20 ns ahead of the next rising edge. The scan modes hold it by case
-analysis, so its own switching is not timed there; the functional constraints
-bound the path from its pin to the flops to 9.645 ns. A chain's scan-out
+are low, 20 ns ahead of the next rising edge. The shift mode holds it high by
+case analysis. The capture mode leaves it free and times it as an input that
+changes 30 ns after a rising edge, so its path to every SCE pin and to the BIST
+clock gate is checked for setup and hold against the tester clock. In the
+functional modes test mode is 0, so the path ends at the scan-enable AND gate. A chain's scan-out
 reaches its pad long before the strobe 40 ns after the rising edge, since the
 scan constraints bound every output without a budget to 9.645 ns.
 

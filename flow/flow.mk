@@ -62,3 +62,16 @@ check-floorplan: $(PLACED_ODB)
 
 print-placed-odb:
 	@echo $(PLACED_ODB)
+
+# scan-mode timing left in place by the constraints, on the stitched
+# database (SCAN_TIMING_SDC and SCAN_TIMING_MODES try another file)
+SCAN_TIMING_ODB ?= $(FLOW_DIR)/3_3_scan.odb
+SCAN_TIMING_MODES ?= shift capture
+.PHONY: scan-timing
+scan-timing:
+	status=0; \
+	for mode in $(SCAN_TIMING_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=scripts/scan_timing.tcl RUN_LOG_NAME_STEM=scan_timing_$$mode \
+	    SCAN_TIMING_ODB=$(abspath $(SCAN_TIMING_ODB)) SCAN_TIMING_MODE=$$mode SCAN_TIMING_SDC=$(SCAN_TIMING_SDC) || status=1; \
+	done; \
+	exit $$status

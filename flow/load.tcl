@@ -23,6 +23,17 @@ proc load_constraints {sdc} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# The flow repairs from the functional constraints, but the scan capture
+# mode times hold into the synchronizer first stages as well, since one
+# tester clock drives both clock pads there. core_clk and line_clk share
+# a rising edge every 38.58 ns (four and three periods), so with the
+# functional mode's hold exception on those pins lifted the check here is
+# the capture mode's.
+proc load_repair_constraints {} {
+  load_constraints constraints/func.sdc
+  unset_path_exceptions -hold -to [get_pins -of_objects [get_cells *.sync_stage1*] -filter "name == D"]
+}
+
 # Scan inputs stay open until the chains are stitched after global
 # placement, so an open pin is no finding. OpenSTA also lists an
 # endpoint that only a bounded asynchronous pin reaches, though

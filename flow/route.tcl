@@ -5,7 +5,7 @@ source flow/extraction.tcl
 source flow/detail_route.tcl
 load_stage 4_cts.odb
 set ::clock_tree_built 1
-load_constraints constraints/func.sdc
+load_repair_constraints
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)

@@ -101,7 +101,7 @@ proc report_timing_by_corner {title database parasitics} {
       "source flow/timing_report.tcl" \
       "read_db $database" \
       "set ::clock_tree_built 1" \
-      "load_constraints constraints/func.sdc" \
+      "load_repair_constraints" \
       $load \
       [list report_timing_summary $title] \
       [list report_margin_and_limits $title $::env(REPORTS_DIR)/electrical_${stem}_$corner.rpt]]]

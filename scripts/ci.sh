@@ -1,5 +1,5 @@
 #!/bin/bash
-# Checks run on every landing: model, lock, design, bench, mutants, flow to placement
+# Checks run on every landing: model, lock, design, bench, mutants, flow to placement and scan stitching
 set -euo pipefail
 
 need() {
@@ -28,4 +28,7 @@ signoff run signoff/crossbill_upc.toml --early "$(make -s print-placed-odb)" --o
 echo "== floorplan and scan targets"
 make check-floorplan
 
-echo "5 passed, 0 failed"
+echo "== scan-mode timing on the stitched database"
+make scan scan-timing
+
+echo "6 passed, 0 failed"

@@ -32,6 +32,7 @@ run_check scan_shift scripts/scan_shift_sim.sh
 run_check chains python3 scripts/chain_description.py build/flow/6_final.v build/own/chains \
   --chain-list build/flow/scan_chains.tsv --crossings signoff/crossbill_upc.toml
 run_check scan_enable python3 scripts/scan_enable_check.py build/flow/6_final.v
+run_check scan_timing make scan-timing SCAN_TIMING_ODB=build/flow/6_final.odb
 run_check bsdl python3 scripts/bsdl_check.py
 run_check bist scripts/bist_sim.sh build/flow/6_final.v
 run_check physical make check-physical

@@ -102,8 +102,8 @@ Open items stand in [signoff/pending](signoff/pending). Run records are in
 
 The test command is `.ci/run`, which runs `make ci`: the model check, the
 sign-off command's lock, design, bench, coverage and mutant checks, the flow
-through placement, `signoff run --early` on the placed database and the
-floorplan check.
+through placement, `signoff run --early` on the placed database, the
+floorplan check and the scan-mode timing check on the stitched database.
 
 | command | what it does |
 |---|---|
@@ -113,6 +113,7 @@ floorplan check.
 | `make scan cts route eco finish gds` | back-end stages after placement |
 | `make signoff` | the whole flow to GDS, the views, the sign-off command with `--record`, and the project's own checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make scan-timing` | fails where the shift or capture constraints leave a synchronizer first stage without hold or an SCE pin untimed from `scan_en_i` |
 | `make early` | `signoff run --early` on the placed database |
 | `scripts/fourstate_sim.sh [netlist]` | four-state simulation in Icarus |
 | `scripts/scan_shift_sim.sh [netlist chains]` | shifts through every scan chain of a netlist in Icarus |
