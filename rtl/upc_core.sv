@@ -232,7 +232,9 @@ module upc_core #(
   // host interface
   logic spi_miso_func;
 
-  upc_host u_host (
+  upc_host #(
+    .HASH_WAYS (HASH_WAYS)
+  ) u_host (
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_n),
     .spi_sclk             (spi_sclk),

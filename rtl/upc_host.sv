@@ -4,7 +4,9 @@
 // no other entry of the host is open, otherwise it is refused locally.
 module upc_host
   import upc_pkg::*;
-(
+#(
+  parameter int HASH_WAYS = 4
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        spi_sclk,
@@ -73,14 +75,17 @@ module upc_host
   // address decode
   logic [3:0] region;
   logic       register_access;
+  logic       way_built;
   logic       entry_access;
 
   assign region = frame_address[15:12];
   assign register_access = (frame_address[15:8] == 8'h00);
+  assign way_built = ({1'b0, frame_address[11:9]} < 4'(HASH_WAYS));
 
+  // unbuilt ways, like any unlisted address, are no entry and never refused
   always_comb begin
     case (region)
-      REGION_TABLES: entry_access = 1'b1;
+      REGION_TABLES: entry_access = way_built;
       REGION_CONTRACT, REGION_STATE, REGION_COUNTERS: entry_access = (frame_address[11:10] == 2'b00);
       default: entry_access = 1'b0;
     endcase
