@@ -5,6 +5,7 @@
     "rtl/upc_hash_pkg.sv",
     "rtl/upc_sync.sv",
     "rtl/upc_reset_sync.sv",
+    "rtl/upc_reset_sync_edge.sv",
     "rtl/upc_pulse_sync.sv",
     "rtl/upc_clock_gate.sv",
     "rtl/upc_bist_compare.sv",

@@ -501,6 +501,10 @@ The outcome of each reset on traffic:
   FIFO_DROPS. The output stage finishes the cell it is sending and sends idle
   cells until new cells arrive. An entry cut off by the reset loses its own
   update only.
+* ``rst_n_i``: cells in both FIFOs and in the pipeline are lost. The controls
+  of the table, contract, TAT and counter macros are cleared at a core clock
+  edge one or two cycles after ``rst_n_i`` falls, so a write already under way
+  is made whole or not at all, and every other stored word is kept.
 * While its domain is in reset, or the handshake of its FIFO is open, the line
   input accepts no cell, and table accesses are refused. Register accesses are
   answered in every state except ``rst_n_i`` low.

@@ -328,7 +328,12 @@ Resets and modes
 ----------------
 
 ``rst_n_i`` asserts asynchronously and is released through a synchronizer in
-each of the core and line domains. The LINE_RESET and DATAPATH_RESET register
+each of the core and line domains. The flops that drive the enables and the
+address select of the hash way, contract, TAT and counter macros (the entry
+stage and kind flags and the policer's macro enables) are the exception. They
+take their reset from a two-flop synchronizer without asynchronous clear, which
+asserts and releases it at a core clock edge, so a write that the macro is
+taking when ``rst_n_i`` falls is never cut inside its cycle. The LINE_RESET and DATAPATH_RESET register
 bits act as synchronous holds in their domains. In test mode the reset
 synchronizers pass ``rst_n_i`` straight through.
 

@@ -30,6 +30,7 @@ module upc_core #(
   logic test_mode;
   logic scan_enable;
   logic core_rst_n;
+  logic memory_rst_n;
   logic line_rst_n;
   logic line_reset_req;
   logic datapath_reset_req;
@@ -44,6 +45,16 @@ module upc_core #(
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
+  );
+
+  // The hash way, contract, TAT and counter controls take a reset that
+  // asserts at a core clock edge, because an asynchronous clear inside a
+  // cycle can corrupt a write the macro is taking.
+  upc_reset_sync_edge u_memory_reset (
+    .clk       (core_clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (memory_rst_n)
   );
 
   upc_reset_sync u_line_reset (
@@ -180,6 +191,7 @@ module upc_core #(
   ) u_pipeline (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .memory_rst_n         (memory_rst_n),
     .hold                 (datapath_hold),
     .cell_waiting         (cell_waiting),
     .commit_soon          (commit_soon),

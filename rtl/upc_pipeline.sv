@@ -9,6 +9,7 @@ module upc_pipeline #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 memory_rst_n,
   input  logic                 hold,
   input  logic                 cell_waiting,
   input  logic                 commit_soon,
@@ -112,8 +113,9 @@ module upc_pipeline #(
   // stage flags, stage[k] marks entry cycle k
   assign entry_start = hdr_read || host_ack || start_sweep || start_init;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // stage and kind flags drive the macro controls, so they reset at an edge
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       stage <= '0;
     end else if (hold) begin
       stage <= '0;
@@ -136,8 +138,8 @@ module upc_pipeline #(
   );
 
   // entry kind, cycles 1 to 8
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       entry_cell <= 1'b0;
       entry_sweep <= 1'b0;
       entry_init <= 1'b0;
@@ -221,6 +223,7 @@ module upc_pipeline #(
   upc_policer u_policer (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .memory_rst_n        (memory_rst_n),
     .hold                (hold),
     .index_stage         (stage[5]),
     .forward_stage       (stage[8]),

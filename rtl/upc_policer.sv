@@ -9,6 +9,7 @@
 module upc_policer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        hold,
   input  logic        index_stage,
   input  logic        forward_stage,
@@ -128,8 +129,8 @@ module upc_policer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       contract_read <= 1'b0;
       contract_write <= 1'b0;
       state_read <= 1'b0;
@@ -403,8 +404,8 @@ module upc_policer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       write_state_pins <= 1'b0;
       write_count_pins <= 1'b0;
       forward_state_valid <= 1'b0;

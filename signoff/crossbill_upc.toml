@@ -120,6 +120,13 @@ to = ["u_core.u_tap.bist_shift"]
 reason = "FAIL is stable once DONE is set, and the TAP captures it only while its synchronized DONE is high"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n_i"]
+to = ["u_core.u_memory_reset.sync_stage1"]
+modes = ["func", "bist", "jtag"]
+reason = "the reset of the hash way, contract, TAT and counter controls samples rst_n_i through a two-flop synchronizer without asynchronous clear, so that it asserts and releases at a core clock edge and never cuts a macro write inside a cycle"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n_i"]
 modes = ["func", "bist", "jtag"]
