@@ -538,7 +538,9 @@ Requests that meet
      - functional state is lost; the part needs ``rst_n_i`` after test mode
    * - host entries at full line rate
      - one host or sweep entry is admitted 8 cycles after the header read of
-       each cell that did not wait, so a read returns within its dummy byte
+       each cell that did not wait; while a backlog drains, a host entry
+       delays the release of the next held cell by up to 5 cycles, so a read
+       returns within its dummy byte
 
 Test access port
 ----------------

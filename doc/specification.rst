@@ -160,15 +160,24 @@ write-back value (both TATs and both counters) in place of the read data. This
 compare and select is one cycle and carries no timing exception.
 
 Admission. Cells come first. A cell entry starts as soon as a committed cell
-waits and the verdict queue can take it. A host, sweep or initialization entry
-starts only when no cell waits and the synchronized commit-soon flag is low, or
-exactly 8 cycles after the header read of a cell that did not wait. The second
-rule keeps the host served at full line rate. Commits are at least 13 line
+waits and the verdict queue and the output FIFO can take it. A committed cell
+that they keep back is *held*, and a held cell counts as waiting. A host or
+sweep entry starts only when no cell waits and the synchronized commit-soon flag
+is low, or exactly 8 cycles after the header read of a cell that did not wait
+and was not held. The second rule keeps the host served at full line rate. Commits are at least 13 line
 clocks (17.3 core cycles) apart, so a cell that did not wait is followed by the
 next cell no earlier than 15 cycles after its header read, and the entry
 admitted at + 8 delays that cell by one cycle at most, which keeps it within 15
 cycles from head to verdict. An assertion in the arbiter checks this bound in
 every bench run.
+
+A backlog that drains behind a full verdict queue is released every 13 cycles,
+one cycle short of a host entry plus the 2 cycles a cell may wait for its header
+read. So that a host read still returns within its dummy byte, a host entry may
+also start in a free slot while a cell is held and none waits, and the mover
+then keeps the held cell back through entry cycle 4 of the host entry. The cell
+becomes visible in entry cycle 5 at the earliest and waits at most 2 cycles.
+The sweep waits until no cell is held.
 
 Time and TATs. The time count runs from ``rst_n_i`` and is never cleared by a
 soft reset. An initialization pass writes both TATs of every connection to the

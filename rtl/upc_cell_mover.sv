@@ -24,6 +24,8 @@ module upc_cell_mover (
   output logic [31:0] output_data,
   output logic        output_commit,
   output logic        cell_waiting,
+  output logic        cell_held,
+  input  logic        defer_release,
   input  logic        hdr_read,
   input  logic        verdict_valid,
   input  logic        verdict_pass,
@@ -59,7 +61,10 @@ module upc_cell_mover (
   logic [4:0]  header_count_next;
   logic [4:0]  admitted;
   logic [4:0]  output_needed;
+  logic        cells_left;
+  logic        room;
   logic        waiting_next;
+  logic        held_next;
 
   assign enable = input_active & output_active;
 
@@ -158,13 +163,22 @@ module upc_cell_mover (
   assign header_count_next = header_count + {4'd0, hdr_read};
   assign admitted = header_count_next - mover_count;
   assign output_needed = output_used + admitted + {4'd0, stage1_commit} + {4'd0, stage2_commit};
-  assign waiting_next = enable & (header_count_next != write_count) & (admitted < 5'd4) & (output_needed < 5'd16);
+  assign cells_left = enable & (header_count_next != write_count);
+  assign room = (admitted < 5'd4) & (output_needed < 5'd16);
+
+  // A cell kept back by the verdict queue or the output FIFO is held. While a
+  // host entry starts, its release waits, so that it cannot become visible in
+  // the first 5 cycles of the entry and wait more than 2 cycles behind it.
+  assign waiting_next = cells_left & room & (cell_waiting | ~cell_held | ~defer_release);
+  assign held_next = cells_left & ~waiting_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_waiting <= 1'b0;
+      cell_held <= 1'b0;
     end else begin
       cell_waiting <= waiting_next;
+      cell_held <= held_next;
     end
   end
 

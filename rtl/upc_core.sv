@@ -109,6 +109,8 @@ module upc_core #(
   logic        out_ready;
   logic        line_ready;
   logic        cell_waiting;
+  logic        cell_held;
+  logic        defer_release;
   logic        commit_soon;
   logic        hdr_read;
   logic [31:0] hdr_data;
@@ -152,6 +154,8 @@ module upc_core #(
     .core_rst_n     (core_rst_n),
     .datapath_hold  (datapath_hold),
     .cell_waiting   (cell_waiting),
+    .cell_held      (cell_held),
+    .defer_release  (defer_release),
     .commit_soon    (commit_soon),
     .hdr_read       (hdr_read),
     .hdr_data       (hdr_data),
@@ -194,6 +198,8 @@ module upc_core #(
     .memory_rst_n         (memory_rst_n),
     .hold                 (datapath_hold),
     .cell_waiting         (cell_waiting),
+    .cell_held            (cell_held),
+    .defer_release        (defer_release),
     .commit_soon          (commit_soon),
     .hdr_read             (hdr_read),
     .hdr_data             (hdr_data),

@@ -8,8 +8,10 @@ module upc_entry_arbiter (
   input  logic       rst_n,
   input  logic       hold,
   input  logic       cell_waiting,
+  input  logic       cell_held,
   input  logic       commit_soon,
   input  logic       host_req,
+  output logic       defer_release,
   output logic       start_cell,
   output logic       start_host,
   output logic       start_sweep,
@@ -24,12 +26,15 @@ module upc_entry_arbiter (
 
   logic [3:0] age;
   logic       cell_waiting_seen;
+  logic       cell_held_seen;
   logic       commit_soon_seen;
   logic       commit_soon_seen_earlier;
   logic       prompt_cell;
   logic       slot_free;
   logic       commit_quiet;
   logic       other_allowed;
+  logic       backlog_slot;
+  logic       last_start_host;
   logic       choose_init;
   logic       choose_cell;
   logic       choose_host;
@@ -54,11 +59,20 @@ module upc_entry_arbiter (
   // that first free slot, so no later slot can use it.
   assign other_allowed = slot_free
                       && !cell_waiting
+                      && !cell_held
                       && (commit_quiet || prompt_cell);
+
+  // While a backlog drains behind the verdict queue, a cell is released every
+  // 13 cycles, one cycle short of a host entry and the 2 cycles a cell may
+  // wait. The host therefore takes the slot and the mover holds the next
+  // release through entry cycle 4, so the host reads within its dummy byte.
+  // Later cells are behind the held one, and the sweep waits for the end.
+  assign backlog_slot = slot_free && !cell_waiting && cell_held;
+  assign defer_release = choose_host || (last_start_host && (age <= 4'd4));
 
   assign choose_init = init_busy && slot_free;
   assign choose_cell = !init_busy && slot_free && cell_waiting;
-  assign choose_host = !init_busy && other_allowed && host_req;
+  assign choose_host = !init_busy && (other_allowed || backlog_slot) && host_req;
   assign choose_sweep = !init_busy && other_allowed && !host_req;
   assign choose_any = choose_init || choose_cell || choose_host || choose_sweep;
 
@@ -68,6 +82,8 @@ module upc_entry_arbiter (
     if (!rst_n) begin
       age <= AGE_LATE;
       cell_waiting_seen <= 1'b0;
+      cell_held_seen <= 1'b0;
+      last_start_host <= 1'b0;
       commit_soon_seen <= 1'b0;
       commit_soon_seen_earlier <= 1'b0;
       prompt_cell <= 1'b0;
@@ -81,6 +97,8 @@ module upc_entry_arbiter (
     end else if (hold) begin
       age <= AGE_LATE;
       cell_waiting_seen <= 1'b0;
+      cell_held_seen <= 1'b0;
+      last_start_host <= 1'b0;
       commit_soon_seen <= 1'b0;
       commit_soon_seen_earlier <= 1'b0;
       prompt_cell <= 1'b0;
@@ -99,12 +117,14 @@ module upc_entry_arbiter (
       end
 
       cell_waiting_seen <= cell_waiting;
+      cell_held_seen <= cell_held;
       commit_soon_seen <= commit_soon;
       commit_soon_seen_earlier <= commit_soon_seen;
 
-      // a cell taken in the first cycle it is seen did not wait
+      // a cell taken in the first cycle it is seen, and not held before, did not wait
       if (choose_any) begin
-        prompt_cell <= choose_cell && !cell_waiting_seen;
+        prompt_cell <= choose_cell && !cell_waiting_seen && !cell_held_seen;
+        last_start_host <= choose_host;
       end
 
       start_cell <= choose_cell;
