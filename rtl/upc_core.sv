@@ -30,6 +30,7 @@ module upc_core #(
   logic test_mode;
   logic scan_enable;
   logic core_rst_n;
+  logic memory_rst_n;
   logic line_rst_n;
   logic line_reset_req;
   logic datapath_reset_req;
@@ -44,6 +45,16 @@ module upc_core #(
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
+  );
+
+  // The hash way, contract, TAT and counter controls take a reset that
+  // asserts at a core clock edge, because an asynchronous clear inside a
+  // cycle can corrupt a write the macro is taking.
+  upc_reset_sync_edge u_memory_reset (
+    .clk       (core_clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (memory_rst_n)
   );
 
   upc_reset_sync u_line_reset (
@@ -98,6 +109,8 @@ module upc_core #(
   logic        out_ready;
   logic        line_ready;
   logic        cell_waiting;
+  logic        cell_held;
+  logic        defer_release;
   logic        commit_soon;
   logic        hdr_read;
   logic [31:0] hdr_data;
@@ -141,6 +154,8 @@ module upc_core #(
     .core_rst_n     (core_rst_n),
     .datapath_hold  (datapath_hold),
     .cell_waiting   (cell_waiting),
+    .cell_held      (cell_held),
+    .defer_release  (defer_release),
     .commit_soon    (commit_soon),
     .hdr_read       (hdr_read),
     .hdr_data       (hdr_data),
@@ -180,8 +195,11 @@ module upc_core #(
   ) u_pipeline (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .memory_rst_n         (memory_rst_n),
     .hold                 (datapath_hold),
     .cell_waiting         (cell_waiting),
+    .cell_held            (cell_held),
+    .defer_release        (defer_release),
     .commit_soon          (commit_soon),
     .hdr_read             (hdr_read),
     .hdr_data             (hdr_data),
@@ -232,7 +250,9 @@ module upc_core #(
   // host interface
   logic spi_miso_func;
 
-  upc_host u_host (
+  upc_host #(
+    .HASH_WAYS (HASH_WAYS)
+  ) u_host (
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_n),
     .spi_sclk             (spi_sclk),

@@ -9,8 +9,11 @@ module upc_pipeline #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 memory_rst_n,
   input  logic                 hold,
   input  logic                 cell_waiting,
+  input  logic                 cell_held,
+  output logic                 defer_release,
   input  logic                 commit_soon,
   output logic                 hdr_read,
   input  logic [31:0]          hdr_data,
@@ -98,6 +101,8 @@ module upc_pipeline #(
     .rst_n             (rst_n),
     .hold              (hold),
     .cell_waiting      (cell_waiting),
+    .cell_held         (cell_held),
+    .defer_release     (defer_release),
     .commit_soon       (commit_soon),
     .host_req          (host_req),
     .start_cell        (hdr_read),
@@ -112,8 +117,9 @@ module upc_pipeline #(
   // stage flags, stage[k] marks entry cycle k
   assign entry_start = hdr_read || host_ack || start_sweep || start_init;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // stage and kind flags drive the macro controls, so they reset at an edge
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       stage <= '0;
     end else if (hold) begin
       stage <= '0;
@@ -136,8 +142,8 @@ module upc_pipeline #(
   );
 
   // entry kind, cycles 1 to 8
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       entry_cell <= 1'b0;
       entry_sweep <= 1'b0;
       entry_init <= 1'b0;
@@ -221,6 +227,7 @@ module upc_pipeline #(
   upc_policer u_policer (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .memory_rst_n        (memory_rst_n),
     .hold                (hold),
     .index_stage         (stage[5]),
     .forward_stage       (stage[8]),
