@@ -16,7 +16,10 @@ model:
 	$(PYTHON) model/hash_matrices.py
 	$(PYTHON) model/generate_cases.py
 
+# the rows must hold every plain set of 1,024 connections; the old rows must not
 model-check: model
+	$(PYTHON) model/hash_fit_check.py rtl/upc_hash_pkg.sv
+	$(PYTHON) model/hash_fit_check.py tests/cases/hash_rows_rank26.sv | grep "^FAIL [0-9]* faults$$"
 	git diff --exit-code -- rtl/upc_hash_pkg.sv doc/hash_matrices.rst tests/cases
 
 # function checks that need only the sources

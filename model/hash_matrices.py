@@ -6,6 +6,7 @@ from pathlib import Path
 KEY_BITS = 28
 INDEX_BITS = 9
 MAX_WAYS = 6
+SPREAD_WAYS = (1, 2)
 
 
 def _splitmix64(state):
@@ -16,10 +17,10 @@ def _splitmix64(state):
     return state, z ^ (z >> 31)
 
 
-def _rank(rows):
+def _rank(rows, width=INDEX_BITS):
     rows = list(rows)
     rank = 0
-    for bit in range(INDEX_BITS):
+    for bit in range(width):
         pivot = next((r for r in rows if (r >> bit) & 1), None)
         if pivot is None:
             continue
@@ -29,7 +30,47 @@ def _rank(rows):
     return rank
 
 
+def plain_sets():
+    """Key bits of every set of 1,024 keys that differ in ten consecutive key bits, or in VPI
+    bits 0 to p-1 and VCI bits c to c+9-p."""
+    sets = {tuple(range(low, low + 10)) for low in range(KEY_BITS - 9)}
+    for vpi_bits in range(11):
+        for low in range(17 - (10 - vpi_bits)):
+            sets.add(tuple(range(low, low + 10 - vpi_bits)) + tuple(range(16, 16 + vpi_bits)))
+    return sorted(sets)
+
+
+def _joint_rank(ways):
+    rows = [sum(way[bit] << (INDEX_BITS * w) for w, way in enumerate(ways)) for bit in range(KEY_BITS)]
+    return _rank(rows, INDEX_BITS * len(ways))
+
+
+def _spread(rows, seed):
+    sets = plain_sets()
+    full = [_rank([rows[bit] for bit in bits]) == INDEX_BITS for bits in sets]
+    state = seed
+    for _ in range(100000):
+        if all(full):
+            return rows
+        state, value = _splitmix64(state)
+        bit = value % KEY_BITS
+        row = (value >> 32) & ((1 << INDEX_BITS) - 1)
+        trial = rows[:bit] + [row] + rows[bit + 1:]
+        if row == 0 or _rank(trial) < INDEX_BITS:
+            continue
+        changed = [_rank([trial[b] for b in bits]) == INDEX_BITS if bit in bits else full[i]
+                   for i, bits in enumerate(sets)]
+        if sum(changed) >= sum(full):
+            rows, full = trial, changed
+    raise RuntimeError("hash rows: no spread rows found")
+
+
 def matrices():
+    # Every way is drawn from one stream. Ways 1 and 2 are then changed a row at a time, from a
+    # seed of their own, keeping each change that loses no set, until each has rank 9 on the key
+    # bits of every plain set. On such a set every entry of such a way is the slot of exactly
+    # two keys, and two such ways hold the whole set between them, so any build of 3 ways or
+    # more holds it. Two ways must change because way 0 has rank 7 on four plain sets.
     state = 0x0C0551B111
     result = []
     for way in range(MAX_WAYS):
@@ -40,7 +81,13 @@ def matrices():
                 rows.append(value & ((1 << INDEX_BITS) - 1))
             if _rank(rows) == INDEX_BITS and 0 not in rows:
                 break
+        if way in SPREAD_WAYS:
+            rows = _spread(rows, 0x0C0551B111 + way)
         result.append(rows)
+
+    for ways in range(3, MAX_WAYS + 1):
+        if _joint_rank(result[:ways]) != min(KEY_BITS, INDEX_BITS * ways):
+            raise RuntimeError(f"hash rows: ways 0 to {ways - 1} lack full rank")
     return result
 
 

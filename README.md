@@ -108,6 +108,7 @@ floorplan check.
 | command | what it does |
 |---|---|
 | `make model` | regenerates the hash rows and the bench's cases |
+| `make model-check` | `make model`, then fails on any change to the committed files, or when the hash rows leave a plain set of 1,024 connections (interface, Lookup) short at 3 to 6 ways; the rows in tests/cases/hash_rows_rank26.sv must fail it |
 | `make bench` | lock, design and bench checks |
 | `make place` | synthesis, floorplan, macros, scan flops, grid, placement into build/flow |
 | `make scan cts route eco finish gds` | back-end stages after placement |
