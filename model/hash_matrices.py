@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """H3 hash matrices of the lookup, and the generator of their RTL package and table."""
+import math
 import sys
 from pathlib import Path
 
@@ -7,6 +8,7 @@ KEY_BITS = 28
 INDEX_BITS = 9
 MAX_WAYS = 6
 SPREAD_WAYS = (1, 2)
+SPREAD_TRIALS = 4000
 
 
 def _splitmix64(state):
@@ -45,23 +47,45 @@ def _joint_rank(ways):
     return _rank(rows, INDEX_BITS * len(ways))
 
 
+_CHOICES = [math.comb(KEY_BITS - weight, 10) for weight in range(KEY_BITS + 1)]
+
+
+def _shortfall(rows):
+    """Choices of ten key bits that hold some combination of index bits at zero, summed over the
+    combinations, which bounds how many choices leave the way below rank 9."""
+    columns = [sum(((rows[bit] >> i) & 1) << bit for bit in range(KEY_BITS)) for i in range(INDEX_BITS)]
+    total = 0
+    word = 0
+    for step in range(1, 1 << INDEX_BITS):
+        word ^= columns[(step & -step).bit_length() - 1]
+        total += _CHOICES[bin(word).count("1")]
+    return total
+
+
 def _spread(rows, seed):
     sets = plain_sets()
     full = [_rank([rows[bit] for bit in bits]) == INDEX_BITS for bits in sets]
+    shortfall = _shortfall(rows)
     state = seed
-    for _ in range(100000):
-        if all(full):
+    trials = 0
+    for _ in range(200000):
+        if all(full) and trials == SPREAD_TRIALS:
             return rows
+        trials += 1 if all(full) else 0
         state, value = _splitmix64(state)
         bit = value % KEY_BITS
         row = (value >> 32) & ((1 << INDEX_BITS) - 1)
         trial = rows[:bit] + [row] + rows[bit + 1:]
         if row == 0 or _rank(trial) < INDEX_BITS:
             continue
+        trial_shortfall = _shortfall(trial)
+        if all(full) and trial_shortfall > shortfall:
+            continue
         changed = [_rank([trial[b] for b in bits]) == INDEX_BITS if bit in bits else full[i]
                    for i, bits in enumerate(sets)]
-        if sum(changed) >= sum(full):
-            rows, full = trial, changed
+        if sum(changed) < sum(full):
+            continue
+        rows, full, shortfall = trial, changed, trial_shortfall
     raise RuntimeError("hash rows: no spread rows found")
 
 
@@ -70,7 +94,9 @@ def matrices():
     # seed of their own, keeping each change that loses no set, until each has rank 9 on the key
     # bits of every plain set. On such a set every entry of such a way is the slot of exactly
     # two keys, and two such ways hold the whole set between them, so any build of 3 ways or
-    # more holds it. Two ways must change because way 0 has rank 7 on four plain sets.
+    # more holds it. Two ways must change because way 0 has rank 7 on four plain sets. Further
+    # trial rows are kept when they hold the plain sets and do not raise the shortfall bound,
+    # so that other choices of ten key bits fit more often than with random rows.
     state = 0x0C0551B111
     result = []
     for way in range(MAX_WAYS):
