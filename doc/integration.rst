@@ -498,9 +498,16 @@ Bring-up
 #. Load the contracts (0x2000 + c) of the connections in use, with bit 60 set.
 #. Load each connection's entry into a hash way (0x1000 + 0x200 w + h_w(key))
    with WRITE, which generates the check bits. The hash rows are at the end of
-   the interface document. Place a key in the first way whose entry is free;
-   if all four are taken, move an existing entry to another of its ways first,
-   writing its new way before invalidating the old one.
+   the interface document. Place a key in the first way whose entry is free.
+   If all its entries are taken, search breadth-first for the shortest chain of
+   moves, each taking an entry to another of its ways, that ends at a free
+   entry, and write the chain from that end, so that every moved entry is in
+   its new way before its old entry is overwritten. The search finds a place
+   whenever the set fits at all (interface, Lookup). Random sets of 1,024
+   keys needed chains of up to three moves at 3 ways (6,000 sets tried), one
+   move at most at 4 and 5 ways and none at 6 ways (1,000 sets or more each).
+   At 3 ways one move alone left keys unplaced in 981 of 1,000 sets. The sets
+   that are sure to fit needed one move at most, in key order or random order.
 #. Start the line. STATUS shows SYNC once six headers in a row are correct.
 
 Counters can be read at any time; reads are ordered with cells, so two reads of
