@@ -159,16 +159,17 @@ after the read data is registered, a same-connection compare selects the held
 write-back value (both TATs and both counters) in place of the read data. This
 compare and select is one cycle and carries no timing exception.
 
-Admission. Cells come first. A cell entry starts as soon as a committed cell
-waits and the verdict queue can take it. A host, sweep or initialization entry
-starts only when no cell waits and the synchronized commit-soon flag is low, or
-exactly 8 cycles after the header read of a cell that did not wait. The second
-rule keeps the host served at full line rate. Commits are at least 13 line
-clocks (17.3 core cycles) apart, so a cell that did not wait is followed by the
-next cell no earlier than 15 cycles after its header read, and the entry
-admitted at + 8 delays that cell by one cycle at most, which keeps it within 15
-cycles from head to verdict. An assertion in the arbiter checks this bound in
-every bench run.
+Admission. The initialization pass takes every slot until it ends, and after it
+cells come first. A cell entry starts as soon as a committed cell waits and the
+verdict queue can take it. A host or sweep entry starts only when no cell waits
+and the synchronized commit-soon flag is low, or exactly 8 cycles after the
+header read of a cell that did not wait, and a waiting host entry goes before
+the sweep. The second rule keeps the host served at full line rate. Commits are
+at least 13 line clocks (17.3 core cycles) apart, so a cell that did not wait
+is followed by the next cell no earlier than 15 cycles after its header read,
+and the entry admitted at + 8 delays that cell by one cycle at most, which
+keeps it within 15 cycles from head to verdict. An assertion in the arbiter
+checks this bound in every bench run.
 
 Time and TATs. The time count runs from ``rst_n_i`` and is never cleared by a
 soft reset. An initialization pass writes both TATs of every connection to the
@@ -198,13 +199,19 @@ four cells fill exactly 53 words. When no whole cell waits at a cell boundary it
 sends an idle cell, so the stream never stops. ``cell_clk_o`` is the line clock
 forwarded through the boundary register's output multiplexer.
 
-A cell that finds the part empty starts on the cell bus 42 to 55 line clocks
-after the line_clk_i edge that takes its last byte. Empty means that the
-previous cell has left on cell_data_o, the line clock runs throughout, and no
-reset, hold or BIST is active. cell_soc_o rises with the word launched by the
-42nd to 55th rising edge after that edge. The output stage can take the cell
-from the 41st edge on, and the cell then waits up to 13 edges for the next cell
-boundary, since boundaries are 13 or 14 words apart.
+A cell that finds the part empty starts on the cell bus 41 to 55 line clocks
+after the line_clk_i edge that takes its last byte. Empty means that every
+earlier cell has left on cell_data_o or been discarded, the line clock runs
+throughout, and no reset, hold or BIST is active. cell_soc_o rises with the
+word launched by the 41st to 55th rising edge after that edge. The output stage
+can take the cell from the 40th edge on, and the cell then waits up to 13 edges
+for the next cell boundary, since boundaries are 13 or 14 words apart. The
+input FIFO commits the cell at the 5th edge, and the output commit comes 40
+core cycles after the first core edge that follows, which is exactly 30 line
+clocks at the nominal rates. The output stage can take the cell 5 edges after
+the first line edge that follows the output commit. That line edge is the 36th,
+or the 35th when both crossings are at their shortest and the core clock runs
+slightly fast.
 
 Clocks and crossings
 --------------------
