@@ -501,7 +501,8 @@ Bring-up
    the interface document. Place a key in the first way whose entry is free;
    if all four are taken, move an existing entry to another of its ways first,
    writing its new way before invalidating the old one.
-#. Start the line. STATUS shows SYNC once six headers in a row are correct.
+#. Start the line. STATUS shows SYNC once the header found in HUNT and the six
+   after it are correct.
 
 Counters can be read at any time; reads are ordered with cells, so two reads of
 the passed counter bracket exactly the cells policed between them.

@@ -95,14 +95,18 @@ Cell delineation follows ITU-T I.432.1, section 4.5.1.
 * In HUNT, every valid word is checked at all four byte alignments of the
   eight-byte window made of the previous and the current valid word. The first
   alignment (lowest byte offset) with a correct HEC sets the cell boundary and
-  moves to PRESYNC.
+  moves to PRESYNC. After an incorrect HEC in PRESYNC, or the seventh errored
+  header in SYNC, HUNT starts with the next valid word. The first valid word
+  after a line-domain reset (``rst_n_i`` or LINE_RESET) is not checked and
+  only becomes the previous word.
 * In PRESYNC, each following header (53 bytes on) is checked. Six consecutive
   correct HECs (DELTA = 6) move to SYNC. An incorrect HEC returns to HUNT.
 * In SYNC, seven consecutive headers with an incorrect HEC (ALPHA = 7) return to
   HUNT and count one delineation loss. A correct header resets that count.
-* In SYNC the unit starts in correction mode. A header with a single-bit error
-  is corrected, the cell is passed and the unit moves to detection mode. A
-  header with more errors is discarded and the unit moves to detection mode.
+* In SYNC the unit starts in correction mode. A single-bit error in the four
+  header bytes or in the HEC is corrected, the cell is passed and the unit
+  moves to detection mode. A header with more errors is discarded and the unit
+  moves to detection mode.
   In detection mode every errored header is discarded, and a correct header
   moves back to correction mode. Every errored header, corrected or not, counts
   towards ALPHA.
@@ -116,7 +120,8 @@ ITU-T I.432.1, section 4.3.4.1: each payload bit is XORed with the received
 each delineated cell pass through the descrambler. Its state is held across
 headers and cleared by a line-domain reset. The header is not scrambled.
 
-Idle cells (header 0x00000001 after correction) are dropped silently. Every
+Idle cells (header 0x00000001 after correction) are dropped without being
+counted, though a corrected idle header still counts in HEC_CORRECTED. Every
 other passed cell is written into the input FIFO. A cell that finds the FIFO
 full, or that completes while the FIFO reset handshake is open, is dropped and
 counted in FIFO_DROPS.
@@ -241,9 +246,11 @@ Each 15-bit field is a mantissa in bits 10:0 and an exponent in bits 14:11, and
 stands for mantissa x 2^exponent core clock cycles.
 
 Time is a free-running 32-bit count of core clock cycles, cleared only by
-``rst_n_i``. A cell's arrival time t is the count in the cycle of its header
-read. TATs are compared with t modulo 2^32: d = TAT - t is taken as a signed
-32-bit number.
+``rst_n_i``. After ``rst_n_i`` rises the count is zero through the second rising
+edge of ``core_clk_i`` and advances at every edge from the third, so it is n - 2
+after the nth edge. A cell's arrival time t is the count in the cycle of its
+header read. TATs are compared with t modulo 2^32: d = TAT - t is taken as a
+signed 32-bit number.
 
 Each cell of a known connection is judged in this order.
 
@@ -309,11 +316,14 @@ the read data.
      - RAW WRITE
      - 16-bit address, 64 data bits
 
-A write takes effect when its 64th data bit has been received; a frame cut
-short by ``spi_cs_n_i`` rising does nothing. A read starts when the last address
-bit has been received, and its data is sampled by the host on the 64 rising
-edges after the dummy byte. Unknown opcodes are ignored. RAW WRITE differs from
-WRITE only on the tables.
+A write takes effect when its 64th data bit has been received; a frame cut short
+by ``spi_cs_n_i`` rising does nothing. A frame that ``rst_n_i`` interrupts must
+be ended by raising ``spi_cs_n_i`` before any further SCLK edge, because after
+the release the slave does not wait for ``spi_cs_n_i`` high and would take the
+rest of the frame as a new one. A read starts when the last address bit has been
+received, and its data is sampled by the host on the 64 rising edges after the
+dummy byte. Unknown opcodes are ignored. RAW WRITE differs from WRITE only on
+the tables.
 
 Address map
 -----------
@@ -437,14 +447,16 @@ bits, wrap, and are cleared by ``rst_n_i`` and by any WRITE to them.
 LINE_READY is high when the line domain is out of reset and the handshakes of
 both FIFOs are closed. DATAPATH_READY is high when the datapath is out of reset,
 both handshakes are closed, the initialization pass has ended and no BIST run
-holds the datapath.
-INIT_BUSY is high from ``rst_n_i`` or the start of a datapath hold until the
-initialization pass ends. When delineation is lost, the state reads PRESYNC for
-one line clock on its way from SYNC to HUNT, so that it changes one bit at a
-time. A reset or LINE_RESET does not count as a delineation loss. The seventh
-errored header that loses delineation is also counted in HEC_DISCARDS. DONE
-stays set from the end of a BIST run until the next run starts, and FAIL holds
-the last run's result.
+holds the datapath. INIT_BUSY is high from ``rst_n_i`` or the start of a
+datapath hold until the initialization pass ends. When delineation is lost, the
+state reads PRESYNC for one line clock on its way from SYNC to HUNT, so that it
+changes one bit at a time. A reset or LINE_RESET does not count as a delineation
+loss. The seventh errored header that loses delineation is also counted in
+HEC_DISCARDS. DONE stays set from the end of a BIST run until the next run
+starts, and FAIL holds the last run's result. BIST_BUSY, which is also BUSY in
+the BIST register, is high from the start of a run's FIFO flush until DONE rises
+or the run is cancelled. After DONE the datapath stays held until another
+instruction is loaded, so DATAPATH_READY and BIST_BUSY both read 0 in between.
 
 A table access that is waiting for its entry when DATAPATH_READY falls is
 refused as if it had arrived then. A second table access sent while the first
@@ -624,6 +636,14 @@ the end, about 10,300 cycles later. Two-port macros write through one port and
 read through the other. The datapath stays in reset until another instruction
 is loaded; the initialization pass then runs. BIST destroys every memory's
 contents, so the host reloads the tables afterwards.
+
+Another instruction, or ``trst_n_i``, that comes before DONE falls at the end
+of the FIFO flush cancels the run, and DONE and FAIL keep their values. Once
+DONE has fallen the run completes even if another instruction is loaded or
+``trst_n_i`` falls, and the datapath is then released at DONE. While BIST stays
+the instruction, ``rst_n_i`` stops a run and clears DONE and FAIL, and after the
+release a new run starts without a new load and holds the datapath until
+another instruction is loaded.
 
 .. list-table:: FAIL bits (bit 1 + n of the BIST register)
    :header-rows: 1
