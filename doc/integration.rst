@@ -508,7 +508,8 @@ Bring-up
    move at most at 4 and 5 ways and none at 6 ways (1,000 sets or more each).
    At 3 ways one move alone left keys unplaced in 981 of 1,000 sets. The sets
    that are sure to fit needed one move at most, in key order or random order.
-#. Start the line. STATUS shows SYNC once six headers in a row are correct.
+#. Start the line. STATUS shows SYNC once the header found in HUNT and the six
+   after it are correct.
 
 Counters can be read at any time; reads are ordered with cells, so two reads of
 the passed counter bracket exactly the cells policed between them.
