@@ -254,14 +254,18 @@ Clocks and crossings
 The three source clocks are mutually asynchronous.
 
 Skew is held to 0.6 ns for core_clk, line_clk and tck at every corner, and
-it is measured by clock and by active edge: registers that act on the falling
-edge (the boundary register's update stage and the scan lockup latch) are
-compared only with each other, since they sit half a period from the rest by
-design. Clock slew is at most 150 ps at the typical corner. Each tree is built
+it is measured by clock and by active edge over every register and SRAM clock
+pin (the FIFOs' B ports on line_clk): registers that act on the falling edge
+(the boundary register's update stage and the scan lockup latch) are compared
+only with each other, since they sit half a period from the rest by design. Clock slew is at most 150 ps at the typical corner. Each tree is built
 from where its sinks are. Nearby register clock pins are grouped, each group
 gets a buffer among its sinks and a tree of its own, a trunk of placed buffers
 joins the group buffers to the pad, and early groups are delayed to the latest
-group of their clock and edge. The boundary register's groups follow the die's
+group of their clock and edge. SRAM clock pins have groups of their own with no
+tree below the group buffer, so they would reach the pins 0.45 to 0.67 ns ahead
+of the mean register arrival at the slow corner. Their groups are delayed to at
+most 0.25 ns ahead of it, which keeps part of the lead for the SRAM read paths
+and the hold time of the macro inputs. The boundary register's groups follow the die's
 sides. Every clock buffer drives at most 8 loads, the Liberty fanout limit.
 The tree builder gives the root of a large group up to 16 cluster buffers, so
 every clock net with more than 8 loads is cut by place into runs of at most 8,

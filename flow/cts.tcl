@@ -208,6 +208,7 @@ set group_sinks {}
 set group_nets {}
 set child_levels {}
 set fixed_loads {}
+set macro_drivers {}
 foreach net_name [lreverse $tree_nets] {
   set net [$block findNet $net_name]
   set base [string map {. _ [ _ ] _ \\ _} $net_name]
@@ -257,6 +258,7 @@ foreach net_name [lreverse $tree_nets] {
         dict set group_sinks $name [lmap sink $group {dict get $register_pins [lindex $sink 0]}]
       } else {
         lappend fixed_loads $driver
+        lappend macro_drivers $driver
       }
       lassign [spread $group] width height
       puts [format "Group %-34s %4d %-9s %4.0f by %4.0f um at %4.0f %4.0f um" $name [llength $group] $kind \
@@ -493,6 +495,59 @@ if {[dict size $early]} {
   puts "WARNING: [dict size $early] clock groups are still more than $balance_window ns early at slow"
 }
 
+# SRAM groups have no tree below their buffer, so they come out 0.4 to
+# 0.7 ns ahead of the mean register arrival at slow, and skew over the
+# registers and SRAM clock pins together would pass the limit. Each round
+# puts one buffer in front of every SRAM group that is more than
+# macro_lead ahead of the mean of its clock's registers. Some lead is
+# kept, because it gives the SRAM read paths time and covers part of the
+# hold time that the macro inputs ask for.
+set macro_lead 0.25
+set register_sinks [concat {*}[dict values $group_sinks]]
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  dict for {class values} [edge_latencies $register_sinks slow] {
+    dict set means $class [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set delayed {}
+  foreach driver $macro_drivers {
+    set pins {}
+    foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend pins $pin
+    }
+    # Every SRAM port acts on the rising edge, and a write-only port has
+    # no clock-to-output arc, which edge_latencies needs.
+    foreach pin $pins {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        set lead [expr {[dict get $means "$clock rise"] - [dict get $corners slow] * 1e9}]
+        if {$lead > $macro_lead} {
+          dict set delayed [$driver getName] $lead
+        }
+      }
+    }
+  }
+  puts [format "Macro round %d: %d of %d SRAM groups more than %.2f ns early" $round \
+    [dict size $delayed] [llength $macro_drivers] $macro_lead]
+  if {![dict size $delayed]} break
+  set index 0
+  foreach name [dict keys $delayed] {
+    set buffer_name clock_macro${round}_$index
+    insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $name/A] -buffer_name $buffer_name -net_name $buffer_name
+    [[[$block findInst $name] findITerm A] getNet] setSigType CLOCK
+    incr index
+  }
+  detailed_placement
+}
+if {[dict size $delayed]} {
+  puts "WARNING: [dict size $delayed] SRAM groups are still more than $macro_lead ns early at slow"
+}
+
 # The cell bus is timed at the pins against cell_clk_o, which takes the
 # line clock from its trunk through the boundary register's output logic. The gates on that path come out of synthesis at the
 # smallest drive, and through them and the long wire to the north-east
@@ -570,7 +625,7 @@ save_stage 4_1_tree.odb
 
 # timing on the built tree
 set ::clock_tree_built 1
-load_constraints constraints/func.sdc
+load_repair_constraints
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 set register_clock_pins {}
@@ -590,12 +645,9 @@ foreach corner {slow fast} {
 
 # Every SRAM clock pin is on the core clock but the FIFOs' B ports,
 # which are on the line clock. The SRAM groups hang on the trunks beside
-# the register groups, without a tree below their buffer, so they reach
-# the pins ahead of the mean register arrival, by 0.4 to 0.6 ns at the
-# slow corner.
-# That gives the read path into the output registers that time and
-# covers most of the hold time that the macro inputs ask for. Their
-# inputs come straight from registers with several nanoseconds to spare.
+# the register groups, delayed above to at most macro_lead ahead of the
+# mean register arrival at the slow corner. Their inputs come straight
+# from registers with several nanoseconds to spare.
 set means {}
 foreach clock {core_clk line_clk} {
   foreach corner {slow fast} {
@@ -615,7 +667,7 @@ foreach cell [get_cells -hierarchical *] {
     dict for {corner time} [dict get $arrivals $expected] {
       set offset [expr {$time * 1e9 - [dict get $means $expected $corner]}]
       append line [format "  %s %+.3f" $corner $offset]
-      if {$offset > 0.05 || $offset < -1.0} {
+      if {$offset > 0.05 || $offset < -$macro_lead - 0.15} {
         puts "WARNING: [get_full_name $pin] is [format %.3f $offset] ns off the mean register arrival at $corner"
       }
     }

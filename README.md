@@ -122,7 +122,7 @@ floorplan check and the scan-mode timing check on the stitched database.
 | `scripts/chain_description.py netlist folder` | the chain description (pins, length, flops in shift order, lockup latch); with `--crossings`, holds the capture-mode crossing list to the chain tails |
 | `scripts/bsdl_check.py` | holds the BSDL to the RTL, final netlist and pad ring, and writes tb/tap_values.svh |
 | `make views` | hand-off views of the final database in build/views, with a manifest |
-| `make check-physical` | clock skew per corner, hold-buffer share, utilization, feed points and current density on the final database |
+| `make check-physical` | clock skew per corner over registers and SRAM clock pins, hold-buffer share, utilization, feed points and current density on the final database |
 | `make load-comparison` | power of BIST, back-to-back cells and scan shift on the final database |
 | `make load-comparison-cases` | the comparison's failure conditions, each on a bad input from tests/cases |
 | `make clock-nets` | slew, current density and coupling of every clock net of the final database |
