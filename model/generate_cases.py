@@ -793,7 +793,40 @@ def host():
     case.expect_registers(1)
     case.expect_status(1, 0x0F)
     assert case.final_errors() == (0x00, 0xFF)
+    unbuilt_way_accesses(case, 1, busy[0])
     return case
+
+
+def unbuilt_way_accesses(case, group, connection):
+    """Reads and writes of ways 4 to 7, which the default build of four ways leaves out, with the datapath ready
+    and then held.
+
+    The first address is that of the connection's own entry four ways up, so a decoder that drops the high way
+    bit would read or overwrite that entry.
+    """
+    way, index = case.slots[connection]
+    shadow = m.table_address(way + 4, index)
+    entry = case.tables[(way, index)]
+    foreign = m.entry_data(case.new_key(), connection)
+    case.read(group, shadow, 0)
+    case.op(group, OP_WRITE, shadow, foreign)
+    case.op(group, OP_RAW_WRITE, shadow, ~entry & ((1 << 64) - 1))
+    case.read(group, m.table_address(way, index), entry)
+    case.read(group, 0x1FFF, 0)
+    case.expect_errors(group, 0x00, 0x01)
+
+    # datapath held: a built way is refused, an unbuilt one is not
+    case.op(group, OP_WRITE, CONTROL, 0x2)
+    case.expect_status(group, 0x00, 0x08)
+    case.op(group, OP_WRITE, ERRORS, 0xFF)
+    for address in (0x1FFF, 0x1800, shadow):
+        case.read(group, address, 0)
+        case.op(group, OP_WRITE, address, foreign)
+    case.expect_errors(group, 0x00, 0xFF)
+    case.read(group, m.table_address(way, index), 0)
+    case.expect_errors(group, 0x01, 0x01)
+    case.op(group, OP_WRITE, ERRORS, 0x01)
+    case.op(group, OP_WRITE, CONTROL, 0x0)
 
 
 # reset_core: rst_n_i in mid-traffic, then the initialization pass with cells queued
