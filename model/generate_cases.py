@@ -488,6 +488,7 @@ class Case:
         self.plan[PLAN_CELLS] = len(self.expected)
         self.plan[PLAN_OPS] = len(self.ops)
         self.plan[PLAN_SEGMENTS] = len(stream.segments)
+        assert PLAN_SEGMENT_TABLE + 3 * len(stream.segments) <= PLAN_PARAMETERS, f"{self.name}: too many segments"
         for index, (start, length, loop) in enumerate(stream.segments):
             base = PLAN_SEGMENT_TABLE + 3 * index
             self.plan[base:base + 3] = [start, length, int(loop)]
@@ -901,8 +902,31 @@ def reset_core():
     case.expect_registers(1, drops=4)
     case.expect_status(1, 0x0F)
     assert case.final_errors(drops=4) == (0x10, 0xFF)
+    reset_sweep(case, steady[0], 36, 3)
     return case
 
+
+def reset_sweep(case, connection, trials, group):
+    """A looping segment of a burst of back-to-back cells and a long idle stretch, for rst_n_i pulses at given
+    points of the core cycle near the end of each burst. The idle stretch outlasts the initialization pass, so
+    no cell waits through it. Tables and contracts are read back after the last pulse.
+    """
+    segment = len(case.stream.segments)
+    case.stream.begin_segment(loop=True)
+    cells = [case.data_cell(connection) for _ in range(7)]
+    case.marker()
+    cells.append(case.data_cell(connection))
+    case.idle(600)
+    case.end_segment()
+    case.fate(cells, "no")
+    case.plan[PLAN_WATCHDOG_US] += 120 * trials
+    case.parameter(2, trials)
+    case.parameter(3, segment)
+    for slot, word in sorted(case.tables.items()):
+        case.read(group, m.table_address(*slot), word)
+    for number, contract in sorted(case.contracts.items()):
+        case.read(group, 0x2000 + number, contract.word())
+    case.expect_status(group, 0x0F)
 
 # reset_line: LINE_RESET in mid-traffic, with the line clock running and then stopped
 

@@ -167,4 +167,39 @@ module upc_sram_2p #(
     end
   endgenerate
 
+  // Pin timing. Each port takes MEN, WEN and the address at the rising edge of
+  // its own clock, so they may change only in the time step of that edge. A
+  // change between edges, in either half of the cycle, can corrupt the word
+  // being written. The edges are marked in assertions' pass actions because
+  // synthesis reads no event trigger, and the pins mean nothing before the
+  // port's first edge.
+  event a_clock_rise;
+  event b_clock_rise;
+  logic a_clocked = 1'b0;
+  logic b_clocked = 1'b0;
+
+  always_ff @(posedge a_clk) begin
+    a_clocked <= 1'b1;
+  end
+
+  always_ff @(posedge b_clk) begin
+    b_clocked <= 1'b1;
+  end
+
+  always @(posedge a_clk) begin
+    assert (a_clk) -> a_clock_rise;
+  end
+
+  always @(posedge b_clk) begin
+    assert (b_clk) -> b_clock_rise;
+  end
+
+  always @(a_men or a_wen or a_addr) begin
+    assert (!a_clocked || a_clock_rise.triggered);
+  end
+
+  always @(b_men or b_wen or b_addr) begin
+    assert (!b_clocked || b_clock_rise.triggered);
+  end
+
 endmodule

@@ -778,6 +778,28 @@ module crossbill_upc_tb;
     wait_segment(4);
     wait_all_delivered(50.0);
     run_ops(1);
+    reset_sweep();
+  endtask
+
+  // rst_n_i pulses at points of the core cycle spread over a cell period near the end of a burst of
+  // back-to-back cells, so that some fall in a cycle that presents a counter and TAT write-back
+  real reset_points [0:3] = '{0.1, 0.6, 0.3, 0.9};
+
+  task automatic reset_sweep();
+    monitor_enabled = 1'b0;
+    play_through(parameter_word(3));
+    for (int trial = 0; trial < parameter_word(2); trial++) begin
+      int markers;
+      markers = markers_played;
+      wait (markers_played > markers);
+      repeat (9 + trial / 2) @(posedge core_clk_i);
+      #(reset_points[trial % 4] * core_period);
+      rst_n_i = 1'b0;
+      #100.0;
+      rst_n_i = 1'b1;
+      wait_ready(2'b11, 80.0);
+    end
+    run_ops(3);
   endtask
 
   // LINE_RESET set at a marker, with the cells it cuts off dropped
