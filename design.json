@@ -89,7 +89,8 @@
       "+test=delineation",
       "+test=bist",
       "+test=jtag",
-      "+test=line_stop"
+      "+test=line_stop",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1501,8 +1501,100 @@ def line_stop():
     return case
 
 
+# backlog: back-to-back cells of one connection across the end of an initialization pass, after
+# DATAPATH_RESET and after rst_n_i, with counter reads while the queued cells drain
+
+PASS_CYCLES = 8192
+
+
+def backlog():
+    case = Case("backlog", 8)
+    case.idle_loop()
+    connection = 410
+
+    # enabled, with no peak bucket and a sustained bucket for CLP=0 only, so these CLP=1 cells see no test
+    case.connection(connection, m.Contract(0, 0, 0, 0, clp0_only=True, peak=False), way=0)
+    lead_entries = 500 / m.CORE_PER_LINE
+
+    # a few cells ahead, so that the counter reads have a floor above zero
+    case.segment()
+    ahead = [case.data_cell(connection, clp=1) for _ in range(10)]
+    case.end_segment()
+    case.idle_loop()
+
+    # DATAPATH_RESET: the burst starts 500 core cycles before the pass ends
+    case.segment()
+    start = len(case.stream.entries)
+    first = [case.data_cell(connection, clp=1) for _ in range(300)]
+    case.end_segment()
+    case.idle_loop()
+
+    # rst_n_i a few cells into a burst that runs on across the end of the pass
+    case.segment()
+    before = [case.data_cell(connection, clp=1) for _ in range(30)]
+    reset_entry = len(case.stream.entries)
+    case.marker()
+    after = [case.data_cell(connection, clp=1) for _ in range(650)]
+    case.end_segment()
+    case.idle_loop()
+
+    # The first 16 cells queue in the input FIFO and the rest are dropped until the pass ends.
+    # The bench can start the burst only at the end of an idle loop, up to 53 line clocks late,
+    # so the pass end is taken as uncertain by 150 line clocks either way.
+    first_end = start + lead_entries
+    for index, cell in enumerate(first):
+        commit = case.stream.commit_entry(cell)
+        if index < 16:
+            case.fate([cell])
+        elif commit < first_end - 150:
+            case.fate([cell], "no")
+        elif commit < first_end + 250:
+            case.fate([cell], "maybe", "maybe", "maybe")
+        else:
+            case.fate([cell])
+
+    # After rst_n_i the delineator hunts again and the FIFO takes the first 16 cells it passes.
+    release = reset_entry + 200 / LINE_NS
+    after_end = release + (PASS_CYCLES + 40) / m.CORE_PER_LINE
+    results = [m.delineate(case.stream, start_entry, len(case.stream.entries), "HUNT",
+                           previous_word=case.stream.entries[start_entry - 1][1])
+               for start_entry in range(int(release) - 2, int(release) + 12)]
+    passed_always = {cell.serial for cell in after if all(cell.offset in result.passed for result in results)}
+    case.fates_around(before, reset_entry, police_window=25, deliver_window=120)
+    for cell in after:
+        commit = case.stream.commit_entry(cell)
+        if commit < release + 600 or after_end - 150 <= commit < after_end + 250:
+            case.fate([cell], "maybe", "maybe", "maybe")
+        elif commit < after_end - 150:
+            case.fate([cell], "no")
+        else:
+            assert cell.serial in passed_always
+            case.fate([cell])
+    case.fate(ahead)
+    for cell in ahead + first + before + after:
+        case.flow([cell], case.timeline.new_epoch())
+    case.event(after[0].serial, lambda policer: (policer.reset_tats(), policer.reset_registers()))
+    case.run()
+    assert all(cell.verdict == "pass" for cell in ahead + first + before + after if cell.stored == "yes")
+
+    dropped = [cell for cell in after if cell.stored == "no"]
+    uncertain = [cell for cell in after if cell.stored == "maybe"]
+    case.parameter(0, 500)
+    case.parameter(1, case.first_expected(after))
+    case.parameter(2, connection)
+    case.parameter(3, PASS_CYCLES)
+    case.parameter(4, case.first_expected(before))
+    case.parameter(5, case.first_expected(first))
+    case.expect_connections(1)
+    case.expect_registers(1, drops=m.Range(len(dropped), len(dropped) + len(uncertain)))
+    case.expect_status(1, 0x0F)
+    case.final_errors(drops=m.Range(len(dropped), len(dropped) + len(uncertain)))
+    case.plan[PLAN_WATCHDOG_US] = 1000
+    return case
+
+
 CASE_BUILDERS = [workload, burst, policing, host, reset_core, reset_line, reset_datapath, delineation, bist, jtag,
-                 line_stop]
+                 line_stop, backlog]
 
 
 def main():

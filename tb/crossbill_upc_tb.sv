@@ -892,6 +892,45 @@ module crossbill_upc_tb;
     run_ops(1);
   endtask
 
+  // Back-to-back cells of one connection across the end of an initialization pass, first after
+  // DATAPATH_RESET and then after rst_n_i, with that connection's passed counter read back to back
+  // from 2 us before the pass ends. The pass end is timed from the write or release that starts it.
+  task automatic scenario_backlog();
+    realtime pass_end;
+    play_through(1);
+    wait_segment(2);
+    wait_delivered(parameter_word(5), 30.0);
+
+    spi_write(REG_CONTROL, 64'h2);
+    spi_write(REG_CONTROL, 64'h0);
+    pass_end = $realtime - SPI_GAP + real'(parameter_word(3)) * core_period;
+    #(pass_end - real'(parameter_word(0)) * core_period - $realtime);
+    play_through(3);
+    drain_reads(pass_end);
+    wait_segment(4);
+    wait_delivered(parameter_word(4), 30.0);
+
+    play_through(5);
+    wait_marker(0);
+    monitor_expect_reset();
+    rst_n_i = 1'b0;
+    monitor_cut(parameter_word(1));
+    #200.0;
+    @(posedge core_clk_i);
+    #0.5;
+    rst_n_i = 1'b1;
+    pass_end = $realtime + real'(parameter_word(3)) * core_period;
+    drain_reads(pass_end);
+    wait_segment(6);
+    wait_all_delivered(50.0);
+    run_ops(1);
+  endtask
+
+  task automatic drain_reads(input realtime pass_end);
+    #(pass_end - 2000.0 - $realtime);
+    stepping_reads(16'h4000 + 16'(parameter_word(2)), parameter_word(2));
+  endtask
+
   // delineation and line_stop: host operations at each marker
   task automatic scenario_ops_at_markers();
     play_through(1);
@@ -1206,6 +1245,7 @@ module crossbill_upc_tb;
       "delineation", "line_stop": scenario_ops_at_markers();
       "bist": scenario_bist();
       "jtag": scenario_jtag();
+      "backlog": scenario_backlog();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
