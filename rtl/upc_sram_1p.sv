@@ -101,21 +101,22 @@ module upc_sram_1p #(
   // Pin timing. The macro takes MEN, WEN and the address at the rising edge of
   // its clock, so they may change only in the time step of that edge. A change
   // between edges, in either half of the cycle, can corrupt the word being
-  // written. The edge is marked in an assertion's pass action because synthesis
-  // reads no event trigger, and the pins mean nothing before the first edge.
-  event clock_rise;
-  logic clocked = 1'b0;
+  // written. The edge time is kept as bits by an assertion's pass action
+  // because synthesis reads no real variable, and the pins mean nothing before
+  // the first edge.
+  logic [63:0] clock_rise;
+  logic        clocked = 1'b0;
 
   always_ff @(posedge clk) begin
     clocked <= 1'b1;
   end
 
   always @(posedge clk) begin
-    assert (clk) -> clock_rise;
+    assert (clk) clock_rise = $realtobits($realtime);
   end
 
   always @(men or wen or addr) begin
-    assert (!clocked || clock_rise.triggered);
+    assert (!clocked || $realtobits($realtime) == clock_rise);
   end
 
 endmodule

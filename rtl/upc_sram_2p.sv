@@ -170,13 +170,13 @@ module upc_sram_2p #(
   // Pin timing. Each port takes MEN, WEN and the address at the rising edge of
   // its own clock, so they may change only in the time step of that edge. A
   // change between edges, in either half of the cycle, can corrupt the word
-  // being written. The edges are marked in assertions' pass actions because
-  // synthesis reads no event trigger, and the pins mean nothing before the
-  // port's first edge.
-  event a_clock_rise;
-  event b_clock_rise;
-  logic a_clocked = 1'b0;
-  logic b_clocked = 1'b0;
+  // being written. The edge times are kept as bits by assertions' pass actions
+  // because synthesis reads no real variable, and the pins mean nothing before
+  // the port's first edge.
+  logic [63:0] a_clock_rise;
+  logic [63:0] b_clock_rise;
+  logic        a_clocked = 1'b0;
+  logic        b_clocked = 1'b0;
 
   always_ff @(posedge a_clk) begin
     a_clocked <= 1'b1;
@@ -187,19 +187,19 @@ module upc_sram_2p #(
   end
 
   always @(posedge a_clk) begin
-    assert (a_clk) -> a_clock_rise;
+    assert (a_clk) a_clock_rise = $realtobits($realtime);
   end
 
   always @(posedge b_clk) begin
-    assert (b_clk) -> b_clock_rise;
+    assert (b_clk) b_clock_rise = $realtobits($realtime);
   end
 
   always @(a_men or a_wen or a_addr) begin
-    assert (!a_clocked || a_clock_rise.triggered);
+    assert (!a_clocked || $realtobits($realtime) == a_clock_rise);
   end
 
   always @(b_men or b_wen or b_addr) begin
-    assert (!b_clocked || b_clock_rise.triggered);
+    assert (!b_clocked || $realtobits($realtime) == b_clock_rise);
   end
 
 endmodule
