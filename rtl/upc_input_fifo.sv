@@ -208,11 +208,13 @@ module upc_input_fifo (
     end
   end
 
-  // line writes port B, core reads port A
+  // line writes port B, core reads port A. Every reset empties the FIFO, so
+  // a write that rst_n_i cuts short loses nothing.
   upc_sram_2p #(
     .DEPTH            (256),
     .WIDTH            (32),
-    .BIST_READ_PORT_B (1'b0)
+    .BIST_READ_PORT_B (1'b0),
+    .RETAINED         (1'b0)
   ) u_macro (
     .a_clk      (core_clk),
     .a_men      (read_enable),

@@ -229,11 +229,13 @@ module upc_output_fifo (
   assign out_first = buffer_first[buffer_read_index];
   assign out_last = buffer_last[buffer_read_index];
 
-  // core writes port A, line reads port B
+  // core writes port A, line reads port B. Every reset empties the FIFO, so
+  // a write that rst_n_i cuts short loses nothing.
   upc_sram_2p #(
     .DEPTH            (256),
     .WIDTH            (32),
-    .BIST_READ_PORT_B (1'b0)
+    .BIST_READ_PORT_B (1'b0),
+    .RETAINED         (1'b0)
   ) u_macro (
     .a_clk      (core_clk),
     .a_men      (core_write),

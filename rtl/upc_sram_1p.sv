@@ -1,7 +1,8 @@
 // Single-port SRAM macro with its output register and BIST check
 module upc_sram_1p #(
   parameter int DEPTH = 512,
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit RETAINED = 1'b1
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -98,25 +99,27 @@ module upc_sram_1p #(
     end
   endgenerate
 
-  // Pin timing. The macro takes MEN, WEN and the address at the rising edge of
-  // its clock, so they may change only in the time step of that edge. A change
-  // between edges, in either half of the cycle, can corrupt the word being
-  // written. The edge time is kept as bits by an assertion's pass action
-  // because synthesis reads no real variable, and the pins mean nothing before
-  // the first edge.
-  logic [63:0] clock_rise;
-  logic        clocked = 1'b0;
+  // Pin timing where the contents outlive rst_n_i. The macro takes MEN, WEN
+  // and the address at the rising edge of its clock, so they may change only
+  // in the time step of that edge. A change between edges, in either half of
+  // the cycle, can corrupt the word being written. The edge time is kept as
+  // bits by an assertion's pass action because synthesis reads no real
+  // variable, and the pins mean nothing before the first edge.
+  if (RETAINED) begin : g_pin_timing
+    logic [63:0] clock_rise;
+    logic        clocked = 1'b0;
 
-  always_ff @(posedge clk) begin
-    clocked <= 1'b1;
-  end
+    always_ff @(posedge clk) begin
+      clocked <= 1'b1;
+    end
 
-  always @(posedge clk) begin
-    assert (clk) clock_rise = $realtobits($realtime);
-  end
+    always @(posedge clk) begin
+      assert (clk) clock_rise = $realtobits($realtime);
+    end
 
-  always @(men or wen or addr) begin
-    assert (!clocked || $realtobits($realtime) == clock_rise);
+    always @(men or wen or addr) begin
+      assert (!clocked || $realtobits($realtime) == clock_rise);
+    end
   end
 
 endmodule

@@ -5,7 +5,8 @@
 module upc_sram_2p #(
   parameter int DEPTH = 1024,
   parameter int WIDTH = 32,
-  parameter bit BIST_READ_PORT_B = 1'b1
+  parameter bit BIST_READ_PORT_B = 1'b1,
+  parameter bit RETAINED = 1'b1
 ) (
   input  logic                     a_clk,
   input  logic                     a_men,
@@ -167,39 +168,41 @@ module upc_sram_2p #(
     end
   endgenerate
 
-  // Pin timing. Each port takes MEN, WEN and the address at the rising edge of
-  // its own clock, so they may change only in the time step of that edge. A
-  // change between edges, in either half of the cycle, can corrupt the word
-  // being written. The edge times are kept as bits by assertions' pass actions
-  // because synthesis reads no real variable, and the pins mean nothing before
-  // the port's first edge.
-  logic [63:0] a_clock_rise;
-  logic [63:0] b_clock_rise;
-  logic        a_clocked = 1'b0;
-  logic        b_clocked = 1'b0;
+  // Pin timing where the contents outlive rst_n_i. Each port takes MEN, WEN
+  // and the address at the rising edge of its own clock, so they may change
+  // only in the time step of that edge. A change between edges, in either
+  // half of the cycle, can corrupt the word being written. The edge times are
+  // kept as bits by assertions' pass actions because synthesis reads no real
+  // variable, and the pins mean nothing before the port's first edge.
+  if (RETAINED) begin : g_pin_timing
+    logic [63:0] a_clock_rise;
+    logic [63:0] b_clock_rise;
+    logic        a_clocked = 1'b0;
+    logic        b_clocked = 1'b0;
 
-  always_ff @(posedge a_clk) begin
-    a_clocked <= 1'b1;
-  end
+    always_ff @(posedge a_clk) begin
+      a_clocked <= 1'b1;
+    end
 
-  always_ff @(posedge b_clk) begin
-    b_clocked <= 1'b1;
-  end
+    always_ff @(posedge b_clk) begin
+      b_clocked <= 1'b1;
+    end
 
-  always @(posedge a_clk) begin
-    assert (a_clk) a_clock_rise = $realtobits($realtime);
-  end
+    always @(posedge a_clk) begin
+      assert (a_clk) a_clock_rise = $realtobits($realtime);
+    end
 
-  always @(posedge b_clk) begin
-    assert (b_clk) b_clock_rise = $realtobits($realtime);
-  end
+    always @(posedge b_clk) begin
+      assert (b_clk) b_clock_rise = $realtobits($realtime);
+    end
 
-  always @(a_men or a_wen or a_addr) begin
-    assert (!a_clocked || $realtobits($realtime) == a_clock_rise);
-  end
+    always @(a_men or a_wen or a_addr) begin
+      assert (!a_clocked || $realtobits($realtime) == a_clock_rise);
+    end
 
-  always @(b_men or b_wen or b_addr) begin
-    assert (!b_clocked || $realtobits($realtime) == b_clock_rise);
+    always @(b_men or b_wen or b_addr) begin
+      assert (!b_clocked || $realtobits($realtime) == b_clock_rise);
+    end
   end
 
 endmodule

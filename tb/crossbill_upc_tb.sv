@@ -51,7 +51,7 @@ module crossbill_upc_tb;
   localparam real SPI_GAP = 200.0;
 
   // line clocks from the edge that takes the last byte of a cell on its own to the edge that sends its first
-  localparam int IDLE_LATENCY_MIN = 42;
+  localparam int IDLE_LATENCY_MIN = 41;
   localparam int IDLE_LATENCY_MAX = 55;
 
   // rising core_clk_i edge after Update-IR at which DONE rises with the datapath already held

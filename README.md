@@ -63,7 +63,7 @@ with `--record`; its figures are in runs/signoff.csv.
 | slew, capacitance | Liberty limits | no pin over in any mode or corner (46 of 46 items; the 36 pad pins facing the 5 pF board load are judged against their delay tables) | sign-off electrical |
 | clock slew | 150 ps at the typical corner | 73.3 ps at most | sign-off clocks |
 | throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
-| head to verdict | at most 15 core cycles | assertion holds in all 11 bench runs | sign-off bench |
+| head to verdict | at most 15 core cycles | assertion holds in all 12 bench runs | sign-off bench |
 | gate-level bench | every run on both netlists | all 22 runs pass on the synthesized and final netlists | sign-off gatesim |
 | equivalence | netlists and RTL | proved with scan held off | sign-off equiv |
 | size | at most 40,000 cells (about 20,000 planned) | 17,216 cells in the final netlist, 19,162 from synthesis; 54.0% utilization | sign-off size |
