@@ -414,6 +414,14 @@ proc clock_parent {inst} {
   return NULL
 }
 
+# The trunks run for hundreds of microns around the macro rows, and on
+# the routed wires of a trial they took up to ten times the delay that
+# the placement estimate gave them, so a group that the estimate showed
+# early came out 0.5 ns late behind two balance buffers. The balance
+# therefore times the tree on global routes, which follow the detours.
+global_route_adjustments
+global_route -congestion_iterations 30
+
 # Each round puts one buffer (about 0.13 ns at slow) in front of every
 # group that is more than the window ahead of the latest group of its
 # clock and edge. Where every group under a trunk buffer is early, the
@@ -421,7 +429,7 @@ proc clock_parent {inst} {
 set balance_window 0.15
 set balance_cell sg13g2_buf_4
 for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set spans {}
   set groups {}
   dict for {group pins} $group_sinks {
@@ -479,6 +487,7 @@ for {set round 0} {$round < 8} {incr round} {
     }
     dict set delayed [$inst getName] $inst
   }
+  global_route -start_incremental
   set index 0
   dict for {name inst} $delayed {
     set input [clock_iterm $inst]
@@ -490,6 +499,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   puts "Balance round $round: $index buffers"
   detailed_placement
+  global_route -end_incremental
 }
 if {[dict size $early]} {
   puts "WARNING: [dict size $early] clock groups are still more than $balance_window ns early at slow"
@@ -505,7 +515,7 @@ if {[dict size $early]} {
 set macro_lead 0.25
 set register_sinks [concat {*}[dict values $group_sinks]]
 for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set means {}
   dict for {class values} [edge_latencies $register_sinks slow] {
     dict set means $class [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -535,6 +545,7 @@ for {set round 0} {$round < 6} {incr round} {
   puts [format "Macro round %d: %d of %d SRAM groups more than %.2f ns early" $round \
     [dict size $delayed] [llength $macro_drivers] $macro_lead]
   if {![dict size $delayed]} break
+  global_route -start_incremental
   set index 0
   foreach name [dict keys $delayed] {
     set buffer_name clock_macro${round}_$index
@@ -543,6 +554,7 @@ for {set round 0} {$round < 6} {incr round} {
     incr index
   }
   detailed_placement
+  global_route -end_incremental
 }
 if {[dict size $delayed]} {
   puts "WARNING: [dict size $delayed] SRAM groups are still more than $macro_lead ns early at slow"

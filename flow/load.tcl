@@ -34,6 +34,16 @@ proc load_repair_constraints {} {
   unset_path_exceptions -hold -to [get_pins -of_objects [get_cells *.sync_stage1*] -filter "name == D"]
 }
 
+# Nets between the three channels can cross the macro rows only in the
+# middle gap and the side margins, so Metal2 and Metal3 keep most of their
+# capacity: 0.65 and 0.5 overflowed there (runs/global_route_trials.rst).
+proc global_route_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.25
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
 # Scan inputs stay open until the chains are stitched after global
 # placement, so an open pin is no finding. OpenSTA also lists an
 # endpoint that only a bounded asynchronous pin reaches, though

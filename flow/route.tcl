@@ -10,13 +10,7 @@ load_repair_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
-# Nets between the three channels can cross the macro rows only in the
-# middle gap and the side margins, so Metal2 and Metal3 keep most of their
-# capacity: 0.65 and 0.5 overflowed there (runs/global_route_trials.rst).
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+global_route_adjustments
 
 # The resizer leaves a macro output over its capacitance limit (64 fF):
 # the input FIFO's read data drives flops up to 340 um away, about 80 fF
