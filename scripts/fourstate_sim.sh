@@ -22,5 +22,7 @@ icarus_compile "$out" fourstate_tb "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
   "${design[@]}" tb/fourstate_tb.sv "$out/bondpads.v" || exit 1
 
 vvp -n "$out/sim.vvp" | tee "$out/sim.log"
-# vvp reports $finish after the bench's own verdict
-grep -qx "FOURSTATE PASS" "$out/sim.log" && ! grep -q "FOURSTATE FAIL" "$out/sim.log"
+# vvp reports $finish after the bench's own verdict, and a failed
+# assertion of the RTL only as an ERROR line
+grep -qx "FOURSTATE PASS" "$out/sim.log" && ! grep -q "FOURSTATE FAIL" "$out/sim.log" \
+  && ! grep -q "^ERROR" "$out/sim.log"

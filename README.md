@@ -39,9 +39,16 @@ uninterrupted `make signoff` from an empty `build/`. That build, `--release`
 and `make drc-extra` on its GDS are still to run
 ([runs/closure_1.1.rst](runs/closure_1.1.rst)).
 
-RTL freeze is declared at commit 470a2d6: `rtl/` and `design.json` have not
-changed since, and the outline below was derived from that RTL's synthesis. A
-later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze was declared at commit 470a2d6, and the outline below was derived
+from that RTL's synthesis. A later RTL change needs a reason from a report, a
+review or a failing test. Since the freeze the RTL has changed once, for four
+faults that a bench run or check shows before the change and not after it:
+the entry arbiter let host and sweep entries delay a cell drained behind a full
+verdict queue past the 15-cycle bound (run `backlog`), an access to an unbuilt
+way's address set REFUSED (run `host`), `rst_n_i` changed the SRAM controls
+mid-cycle (run `reset_core`, with the SRAM wrappers' pin-timing assertion), and
+the 3-way hash rows could not hold plain sets of 1,024 connections
+(`model/hash_fit_check.py` in `make model-check`).
 
 ## Targets and results
 
