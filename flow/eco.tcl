@@ -12,6 +12,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 global_route_adjustments
 exclude_forwarded_clocks
 
+# Spares keep their size. They are FIRM, so a resized spare is not moved
+# off its neighbour: repair_design upsized spare_7_flop_line, which drives
+# a scan path, and detailed placement then failed on the overlap.
+set_dont_touch [get_cells spare_*]
+
 # pins of a net, with the master, place and orientation of each cell
 proc net_pins {net} {
   set pins {}
