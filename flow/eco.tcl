@@ -12,11 +12,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 global_route_adjustments
 exclude_forwarded_clocks
 
-# Spares keep their size. They are FIRM, so a resized spare is not moved
-# off its neighbour: repair_design upsized spare_7_flop_line, which drives
-# a scan path, and detailed placement then failed on the overlap.
-set_dont_touch [get_cells spare_*]
-
 # pins of a net, with the master, place and orientation of each cell
 proc net_pins {net} {
   set pins {}
@@ -99,6 +94,47 @@ proc size_up_drivers {} {
   return [expr {[dict size $resized] + [dict size $buffered]}]
 }
 
+# Spares keep their size, because they are FIRM and a larger one is not
+# legalized off its neighbour: in build H2 repair_design upsized
+# spare_7_flop_line, whose scan output runs 1.6 mm to the next flop of
+# its chain, and the stage stopped on the overlap (DPL-0033). Such a
+# spare gets its own cell back and a buffer beside it for its loads, and
+# the resizer then repairs the buffer's net. Dont-touch is no way out,
+# since the resizer stops (RSZ-3006) on a net with a dont-touch load.
+proc keep_spare_sizes {spare_masters} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  dict for {name master} $spare_masters {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] eq $master} continue
+    puts "Spare $name: [[$inst getMaster] getName] back to [$master getName], loads buffered"
+    $inst swapMaster $master
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          if {$pin eq "NULL" || $pin eq ""} {
+            error "no timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+          lappend loads $pin
+        }
+      }
+    }
+    lassign [$inst getLocation] x y
+    set buffer_name spare_buffer_[incr ::spare_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr count
+  }
+  if {$count} {
+    repair_design -slew_margin 20 -cap_margin 20
+  }
+}
+
 # The extraction is read over an estimate. The resizer then times the
 # nets that it leaves on their extracted wires, and the nets that it
 # changes on the estimate; with the SPEF alone it took those for nets
@@ -118,12 +154,20 @@ proc repair_and_route {round parasitics estimate} {
   }
 
   global_route -start_incremental
+  set spare_masters {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      dict set spare_masters [$inst getName] [$inst getMaster]
+    }
+  }
   repair_design -slew_margin 20 -cap_margin 20
+  keep_spare_sizes $spare_masters
 
   # No pin swaps. A swap drops the extracted wires of both nets, and the
   # estimate that replaces them made way 1's hit_q look 0.5 ns better on
   # trial S, which its routed wires took back in every round.
   repair_timing -setup -hold -skip_pin_swap -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3 -repair_tns 100 -verbose
+  keep_spare_sizes $spare_masters
   size_up_drivers
 
   # Only new and resized cells are legalized. The others are locked
