@@ -569,9 +569,12 @@ Requests that meet
      - functional state is lost; the part needs ``rst_n_i`` after test mode
    * - host entries at full line rate
      - one host or sweep entry is admitted 8 cycles after the header read of
-       each cell that did not wait; while a backlog drains, a host entry
-       delays the release of the next held cell by up to 5 cycles, so a read
-       returns within its dummy byte
+       each cell that did not wait; while a backlog drains behind the verdict
+       queue or the output FIFO, a host entry delays the release of the next
+       held cell by up to 5 cycles, so a read returns within its dummy byte. A
+       backlog of cells that are all discarded is never held, so it takes
+       every entry until it is gone (up to about 220 core cycles), and a read
+       issued then returns its data too late
 
 Test access port
 ----------------
