@@ -62,14 +62,14 @@ sdc = ["constraints/jtag.sdc"]
 
 # The tester's own timing of the scan enable in a capture cycle (test
 # description, Shift and capture at 20 MHz): it changes 20 ns ahead of
-# the clocks' rising edge, 30 ns after the previous one.
+# the clocks' rising edge, 30 ns after the previous one. At a pad the
+# budget counts from the pin, as the specification's budgets do.
 [[timing.port]]
 name = "scan_en_i"
 modes = ["capture"]
 input_ns = [30.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 5000
-against = "pin"
 
 [[timing.macro_pin]]
 name = ["g_cell_data*.u_pad/pad", "u_pad_cell_clk/pad", "u_pad_cell_soc/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
