@@ -160,15 +160,23 @@ proc repair_and_route {round parasitics estimate} {
       dict set spare_masters [$inst getName] [$inst getMaster]
     }
   }
+  # The electrical repairs cover the test modes' nets too (lift_mode_holds
+  # in flow/load.tcl): on build I the scan-enable tree kept two buf_1
+  # fanout buffers at 309 and 325 fF in capture at the slow corner,
+  # against 300.
+  lift_mode_holds
   repair_design -slew_margin 20 -cap_margin 20
   keep_spare_sizes $spare_masters
+  restore_mode_holds
 
   # No pin swaps. A swap drops the extracted wires of both nets, and the
   # estimate that replaces them made way 1's hit_q look 0.5 ns better on
   # trial S, which its routed wires took back in every round.
   repair_timing -setup -hold -skip_pin_swap -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3 -repair_tns 100 -verbose
+  lift_mode_holds
   keep_spare_sizes $spare_masters
   size_up_drivers
+  restore_mode_holds
 
   # Only new and resized cells are legalized. The others are locked
   # meanwhile, so that their pins stay under their wires.

@@ -34,6 +34,24 @@ proc load_repair_constraints {} {
   unset_path_exceptions -hold -to [get_pins -of_objects [get_cells *.sync_stage1*] -filter "name == D"]
 }
 
+# The functional constraints hold the test-mode, BIST-enable and EXTEST
+# registers at 0, and repair_design and the slew and capacitance reports
+# pass over a net that case analysis holds. The nets behind those
+# registers, the scan-enable tree among them, are active in the test
+# modes and judged there, so electrical repairs and reports lift the
+# holds while they run.
+set ::mode_registers {u_core.u_tap.test_mode* u_core.u_bist.bist_en* u_core.u_tap.extest*}
+proc lift_mode_holds {} {
+  foreach pattern $::mode_registers {
+    unset_case_analysis [register_output $pattern]
+  }
+}
+proc restore_mode_holds {} {
+  foreach pattern $::mode_registers {
+    set_case_analysis 0 [register_output $pattern]
+  }
+}
+
 # Nets between the three channels can cross the macro rows only in the
 # middle gap and the side margins, so Metal2 and Metal3 keep most of their
 # capacity: 0.65 and 0.5 overflowed there (runs/global_route_trials.rst).

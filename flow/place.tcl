@@ -8,13 +8,9 @@ check_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# repair_design passes over nets held constant by case analysis, which
-# left the test-mode, BIST-enable and EXTEST register outputs driving
-# up to 71 loads, so their holds are lifted while it runs.
-set held_registers {u_core.u_tap.test_mode* u_core.u_bist.bist_en* u_core.u_tap.extest*}
-foreach pattern $held_registers {
-  unset_case_analysis [register_output $pattern]
-}
+# Held, the test-mode, BIST-enable and EXTEST register outputs kept up to
+# 71 loads.
+lift_mode_holds
 estimate_parasitics -placement
 repair_design
 load_constraints constraints/func.sdc

@@ -81,7 +81,9 @@ report_timing_by_corner "Global route" $::env(OBJECTS_DIR)/5_1_grt_unrepaired.od
 # hold and setup with global route parasitics
 exclude_forwarded_clocks
 global_route -start_incremental
+lift_mode_holds
 repair_design
+restore_mode_holds
 repair_timing -setup -hold -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose
 

@@ -230,12 +230,9 @@ puts "Scan chains: $total flops in $chain_count chains, $lockups lockup latches"
 load_constraints constraints/func.sdc
 check_constraints
 
-# repair_design leaves a net alone while case analysis holds it, so the
-# scan enable and the TAP's mode nets would keep fanouts in the
-# thousands. Their case analysis is lifted for this repair only.
-foreach pattern {u_core.u_tap.test_mode* u_core.u_bist.bist_en* u_core.u_tap.extest*} {
-  unset_case_analysis [register_output $pattern]
-}
+# Held, the scan enable and the TAP's mode nets would keep fanouts in
+# the thousands.
+lift_mode_holds
 
 # scan enable tree, new nets and latches
 set_dont_use $::env(DONT_USE_CELLS)

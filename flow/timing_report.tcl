@@ -104,6 +104,7 @@ proc report_timing_by_corner {title database parasitics} {
       "load_repair_constraints" \
       $load \
       [list report_timing_summary $title] \
+      "lift_mode_holds" \
       [list report_margin_and_limits $title $::env(REPORTS_DIR)/electrical_${stem}_$corner.rpt]]]
     foreach line [split $output "\n"] {
       if {[string match "$title *" $line] || [string match {*ERROR*} $line]} {
