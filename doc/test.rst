@@ -63,16 +63,18 @@ four shift cycles.
 Scan
 ----
 
-In release 1.0.1 the core and line domains hold 3,016 scan flops
-(sg13g2_sdfrbpq) in eight chains of 377. The TAP, its test-mode register and
-the boundary register, 186 flops in all, stay out of the chains. Chain n enters
-on ``line_data_i[n]`` and leaves on ``cell_data_o[n]``. The chains were
-stitched after detailed placement in placement order, line-clock flops first,
-so chain 0 holds only line-clock flops, chain 1 passes from the line clock to
-the core clock through the only lockup latch, and chains 2 to 7 hold core-clock
-flops.
+The core and line domains hold 3,058 scan flops (sg13g2_sdfrbpq) in eight
+chains, 383 flops long in chains 0 and 1 and 382 in the others. The spare
+flops on core_clk and line_clk (specification, Spare cells) are among them. A
+spare scan flop has D tied low and captures 0. The TAP, its test-mode register
+and the boundary register stay out of the chains, as do the spare flops on
+tck. Chain n enters on ``line_data_i[n]`` and leaves on ``cell_data_o[n]``. The
+chains are stitched after detailed placement in placement order, line-clock
+flops first, so chain 0 holds only line-clock flops, chain 1 passes from the
+line clock to the core clock through the only lockup latch, and chains 2 to 7
+hold core-clock flops.
 
-.. list-table:: Chains of the final netlist of release 1.0.1 (run D), the same as release 1.0's (run C)
+.. list-table:: Chains of the final netlist of build I2 (closure record of the RTL, constraint and check repairs)
    :header-rows: 1
 
    * - chain
@@ -84,58 +86,54 @@ flops.
    * - 0
      - ``line_data_i[0]``
      - ``cell_data_o[0]``
-     - 377
+     - 383
      - line_clk
      - none
    * - 1
      - ``line_data_i[1]``
      - ``cell_data_o[1]``
-     - 377
-     - line_clk (263), then core_clk (114)
-     - ``scan_lockup_1_0`` after flop 263
+     - 383
+     - line_clk (273), then core_clk (110)
+     - ``scan_lockup_1_0`` after flop 273
    * - 2
      - ``line_data_i[2]``
      - ``cell_data_o[2]``
-     - 377
+     - 382
      - core_clk
      - none
    * - 3
      - ``line_data_i[3]``
      - ``cell_data_o[3]``
-     - 377
+     - 382
      - core_clk
      - none
    * - 4
      - ``line_data_i[4]``
      - ``cell_data_o[4]``
-     - 377
+     - 382
      - core_clk
      - none
    * - 5
      - ``line_data_i[5]``
      - ``cell_data_o[5]``
-     - 377
+     - 382
      - core_clk
      - none
    * - 6
      - ``line_data_i[6]``
      - ``cell_data_o[6]``
-     - 377
+     - 382
      - core_clk
      - none
    * - 7
      - ``line_data_i[7]``
      - ``cell_data_o[7]``
-     - 377
+     - 382
      - core_clk
      - none
 
-From release 1.1 the spare flops on core_clk and line_clk (specification,
-Spare cells) are in the chains as well, stitched in placement order with the
-rest, so each chain grows by a few flops. Trial S has 3,054 flops in chains of
-382 (chains 0 to 5) and 381 (chains 6 and 7), with the lockup latch of chain 1
-after its 277th flop. A spare scan flop has D tied low and captures 0. The
-spare flops on tck stay out of the chains with the TAP.
+Release 1.0.1 (run D) had 3,016 flops in eight chains of 377, and release
+1.1's build G chains of 382 and 381.
 
 The chain lengths change whenever the chains are stitched again, so a tester
 must be set up from the chain description of the release that it tests, never
@@ -225,14 +223,14 @@ are low, 20 ns ahead of the next rising edge. The shift mode holds it high by
 case analysis. The capture mode leaves it free and times it as an input that
 changes 30 ns after a rising edge, so its path to every SCE pin and to the BIST
 clock gate is checked for setup and hold against the tester clock. In the
-functional modes test mode is 0, so the path ends at the scan-enable AND gate. A chain's scan-out
-reaches its pad long before the strobe 40 ns after the rising edge, since the
-scan constraints bound every output without a budget to 9.645 ns.
+functional modes test mode is 0, so the path ends at the scan-enable AND gate.
+A chain's scan-out reaches its pad long before the strobe 40 ns after the
+rising edge, since the scan constraints bound every output without a budget
+to 9.645 ns.
 
 A full pattern takes as many shift cycles as the longest chain in the
 release's chain description, during which the response of the previous pattern
-is unloaded, and one capture cycle. The figure for release 1.1 is trial S's
-until the chain description of its final netlist replaces it.
+is unloaded, and one capture cycle.
 
 .. list-table:: Pattern length at 20 MHz
    :header-rows: 1
@@ -249,6 +247,10 @@ until the chain description of its final netlist replaces it.
      - trial S's repaired global route
      - 382
      - 19.15 us
+   * - head of main
+     - the final netlist of build I2
+     - 383
+     - 19.2 us
 
 Flops without a reset hold unknown values until the first load. The SRAM
 macros are not in the chains, but the registers at their pins are, so a
@@ -259,9 +261,10 @@ functional use, since scan leaves the functional state arbitrary.
 
 ``scripts/scan_shift_sim.sh`` shifts a PRBS stream through every chain of a
 netlist in Icarus with the waveform above and checks each chain's length and
-contents; it passes on the final netlists of runs C and D (818 cycles) and on
-the netlist of spare-cell trial S's repaired global route (828 cycles). Capture
-is timed by sign-off in its capture mode but not simulated.
+contents; it passes on the final netlists of runs C and D (818 cycles), on
+the netlist of spare-cell trial S's repaired global route (828 cycles) and on
+the final netlists of builds I and I2 (830 cycles). Capture is timed by
+sign-off in its capture mode but not simulated.
 
 BIST programming notes
 ----------------------
