@@ -1506,6 +1506,12 @@ def line_stop():
 
 PASS_CYCLES = 8192
 
+# Cells 2, 3 and 7 of the first burst are discarded. With the verdict queue full, the first counter
+# read takes a backlog slot; the pops of cells 6 and 7 then leave room for two releases 8 cycles
+# apart, and the second header read falls in the cycle of the last payload read of cell 8, whose
+# header was written at the first. The mover must give that cycle to the header read.
+DRAIN_DISCARDS = (2, 3, 7)
+
 
 def backlog():
     case = Case("backlog", 8)
@@ -1514,6 +1520,8 @@ def backlog():
 
     # enabled, with no peak bucket and a sustained bucket for CLP=0 only, so these CLP=1 cells see no test
     case.connection(connection, m.Contract(0, 0, 0, 0, clp0_only=True, peak=False), way=0)
+    disabled = 411
+    case.connection(disabled, m.Contract(10, 100, 10, 100, enable=False), way=1)
     lead_entries = 500 / m.CORE_PER_LINE
 
     # a few cells ahead, so that the counter reads have a floor above zero
@@ -1525,7 +1533,7 @@ def backlog():
     # DATAPATH_RESET: the burst starts 500 core cycles before the pass ends
     case.segment()
     start = len(case.stream.entries)
-    first = [case.data_cell(connection, clp=1) for _ in range(300)]
+    first = [case.data_cell(disabled if index in DRAIN_DISCARDS else connection, clp=1) for index in range(300)]
     case.end_segment()
     case.idle_loop()
 
@@ -1575,7 +1583,8 @@ def backlog():
         case.flow([cell], case.timeline.new_epoch())
     case.event(after[0].serial, lambda policer: (policer.reset_tats(), policer.reset_registers()))
     case.run()
-    assert all(cell.verdict == "pass" for cell in ahead + first + before + after if cell.stored == "yes")
+    assert all(cell.verdict == ("discard" if cell.key == case.keys[disabled] else "pass")
+               for cell in ahead + first + before + after if cell.stored == "yes")
 
     dropped = [cell for cell in after if cell.stored == "no"]
     uncertain = [cell for cell in after if cell.stored == "maybe"]
