@@ -22,8 +22,9 @@ over the window in which it carries its load:
 * the workload, over the testbench's own throughput window, from the first to
   the last cell that its sustained-rate figure counts, 81.8 us of cells back to
   back at the line rate;
-* scan shift, one whole load of random bits through all eight chains, 377
-  shift cycles or 18.85 us at 20 MHz.
+* scan shift, one whole load of random bits through all eight chains, as
+  many shift cycles as the longest chain has flops (377 or 18.85 us at 20 MHz
+  on run D, 383 or 19.15 us on build I).
 
 The BIST and workload windows come from the testbench's ``bist`` and
 ``workload`` runs. The testbench runs in Verilator only (Icarus 13 takes the
@@ -128,38 +129,48 @@ run D:
      - power lines in which scan shift has 51.2 mW in the core
      - ``FAIL the heaviest load is shift, not the BIST run that sign-off
        takes``
+   * - ``loads_factor_short.json``
+     - sign-off figures without the extra quarter (49.57 mW of core power)
+     - ``FAIL sign-off judges the drop at 49.57 mW of core power, under 1.25
+       times ...``
 
 Sign-off load
 -------------
 
 Sign-off's power and ir checks take the BIST run, mode bist, at the slow
 corner, and count activity from 435.0 us to 533.7 us of the run, inside the
-interval in which BIST_EN is high (434.93 to 533.76 us). On run D, sign-off's
-power check gives 59.3 mW for that window before the extra quarter, 11.2 mW of
-it in the pads, which leaves 48.1 mW for the core, within 0.6% of the
-comparison's 48.4 mW. The factor of 1.25 is applied to the larger of the two,
-P.
+interval in which BIST_EN is high (434.93 to 533.76 us). The factor of 1.25
+is applied to the larger of sign-off's own BIST core power and the
+comparison's, P, and the sign-off configuration adds the extra quarter as
+macro power, the same on each of the eleven SRAMs.
 
-.. list-table::
+.. list-table:: The load the drop is judged at, build I
    :header-rows: 1
 
    * - quantity
      - value
-   * - P, BIST core power (load comparison, run D)
-     - 48.4 mW
-   * - 1.25 P, the load the drop is judged at
-     - 60.5 mW
-   * - 0.25 P, the extra quarter
-     - 12.1 mW
-   * - 0.25 P / 11
-     - 1.10 mW
+   * - P, BIST core power (load comparison)
+     - 49.84 mW
+   * - sign-off's BIST core power before the extra quarter
+     - 49.57 mW
+   * - 1.25 P, the load the drop must be judged at
+     - 62.30 mW
+   * - needed on each SRAM, (62.30 - 49.57) / 11
+     - 1.16 mW
    * - added on each SRAM by the sign-off configuration
-     - 1.13 mW, 12.4 mW in all
+     - 1.25 mW, 13.75 mW in all
+   * - core power at which the drop is judged, 49.57 + 13.75
+     - 63.32 mW
 
-The configuration's 1.13 mW a macro was set from an earlier database, whose
-BIST core power was 49.9 mW. It is more than 0.25 P / 11 on run D, so sign-off
-judges the drop at 48.1 + 12.4 = 60.6 mW of core power, above 1.25 P, and
-reports 71.7 mW with the pads.
+Up to build I the configuration added 1.13 mW a macro, set as 0.25 P / 11
+from an earlier database with 49.9 mW of BIST core power. Since sign-off's
+own BIST figure is a little under the comparison's, that judged build I's
+drop at 62.00 mW, under 1.25 P. The extra 0.09 mW a macro over the need
+leaves room for a later database. ``make load-comparison`` now reads
+sign-off's power figures and fails when the core power it judges, its total
+less the pads, is under 1.25 P. On build I's sign-off figures it fails::
+
+    FAIL sign-off judges the drop at 62.00 mW of core power, under 1.25 times 49.84 mW (62.30)
 
 Sign-off can add power only to macros, as a figure for every instance of a
 macro (power.macro_mw), so the extra quarter is shared equally among the
@@ -231,8 +242,9 @@ under a quarter of the 21.6 mV allowed.
 What was run
 ------------
 
-Every figure above is from run D, the release build of 1.0.1 (closure record
-for release 1.0.1): ``make load-comparison``, ``make load-comparison-cases``
+The figures above are from run D, the release build of 1.0.1 (closure record
+for release 1.0.1), except those that name build I (closure record of the RTL,
+constraint and check repairs): ``make load-comparison``, ``make load-comparison-cases``
 and ``make check-physical`` as ``make signoff`` runs them after the sign-off
 command, and sign-off's power and ir checks in that command's run, all on the
 same final database. The comparison took about 15 minutes on four threads,

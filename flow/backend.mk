@@ -119,7 +119,7 @@ load-power:
 	  LOAD=$(LOAD) PHYSICAL_ODB=$(PHYSICAL_ODB) LOADS_DIR=$(abspath $(LOADS_DIR)) LOAD_VCD=$(LOAD_VCD)
 
 load-comparison:
-	PHYSICAL_ODB=$(PHYSICAL_ODB) LOADS_DIR=$(LOADS_DIR) FLOW_DIR=$(FLOW_DIR) bash scripts/load_comparison.sh
+	PHYSICAL_ODB=$(PHYSICAL_ODB) LOADS_DIR=$(LOADS_DIR) FLOW_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/load_comparison.sh
 
 # the comparison's checks on their bad inputs, after load-comparison
 load-comparison-cases:

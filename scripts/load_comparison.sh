@@ -27,6 +27,29 @@ print(power["from_ns"], power["to_ns"])' "$1")
   fi
 }
 
+# Sign-off must judge the drop at 1.25 times the heaviest load's core
+# power, which the comparison gives, and its own figure leaves the pads out.
+check_factor() {
+  local heaviest judged
+  heaviest=$(awk -F'\t' 'NR == 1 {print $3}' "$out/loads.tsv")
+  judged=$(python3 -c '
+import json, sys
+figures = json.load(open(sys.argv[1]))["figures"]
+print(figures["power_mw"] - figures["pad_power_mw"])' "$1")
+  if [ -z "${heaviest:-}" ] || [ -z "${judged:-}" ]; then
+    echo "FAIL no heaviest load in $out/loads.tsv or no power figures in $1"
+    return 1
+  fi
+  if awk -v heaviest="$heaviest" -v judged="$judged" 'BEGIN {exit !(judged >= 1.25 * heaviest)}'; then
+    printf "PASS sign-off judges the drop at %.2f mW of core power, 1.25 times %.2f mW is %.2f\n" \
+      "$judged" "$heaviest" "$(awk -v p="$heaviest" 'BEGIN {print 1.25 * p}')"
+  else
+    printf "FAIL sign-off judges the drop at %.2f mW of core power, under 1.25 times %.2f mW (%.2f)\n" \
+      "$judged" "$heaviest" "$(awk -v p="$heaviest" 'BEGIN {print 1.25 * p}')"
+    return 1
+  fi
+}
+
 # Loads are ranked by the power that the core grid carries, pads left out.
 rank_loads() {
   local table=$1
@@ -66,6 +89,7 @@ if [ "${1:-}" = --cases ]; then
     LOADS_DIR="$cases" LOAD_VCD="$PWD/tests/cases/loads_few_pins.vcd"
   run_case loads_window_shifted check_window tests/cases/loads_window_shifted.toml
   run_case loads_shift_heaviest rank_loads "$cases/loads.tsv" tests/cases/loads_shift_heaviest.tsv
+  run_case loads_factor_short check_factor tests/cases/loads_factor_short.json
   exit $status
 fi
 
@@ -87,3 +111,4 @@ done
 
 check_window signoff/crossbill_upc.toml
 rank_loads "$out/loads.tsv" "$out"/{bist,workload,shift}.power
+check_factor "${SIGNOFF_OUT:-build/signoff/crossbill_upc}/report.json"

@@ -175,17 +175,17 @@ reason = "scan flops replace plain flops before the power grid and the chains ar
 # BIST_EN is high (434.93 to 533.76 us of the run), at the slow corner,
 # since the 2% drop limit is taken of its 1.08 V. The extra quarter of
 # the 1.25 factor is added as an equal share of macro power on each of
-# the eleven SRAMs, 0.25 x 49.9 mW / 11, as derived in the power notes.
+# the eleven SRAMs, 1.25 mW each, as derived in the power notes.
 [power]
 workload = "test=bist"
 mode = "bist"
 corner = "slow_1p08V_125C"
 from_ns = 435000
 to_ns = 533700
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.13
-macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.13
-macro_mw.RM_IHPSG13_2P_1024x32_c2_bm_bist = 1.13
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.13
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.25
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.25
+macro_mw.RM_IHPSG13_2P_1024x32_c2_bm_bist = 1.25
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.25
 
 # feed points on the core rings beside the VDD and VSS pads, as the grid
 # stage writes them to reports/grid_sources.toml
