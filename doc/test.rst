@@ -357,7 +357,7 @@ Mutants
 -------
 
 Sign-off's mutant check changes one statement of the RTL at a time and runs
-the main testbench on each change. On the sign-off build it caught 27 of 30
+the main testbench on each change. On build I3 it caught 27 of 30
 mutants of its draw (90%, 85% needed) and 19 of 20 of its control draw (95%,
 70% needed). None of the four survivors can be told apart at the pins within
 what the interface specification states:
@@ -371,15 +371,18 @@ what the interface specification states:
    * - 4, 7
      - a FIFO enable register without reset
      - reloaded before it is used
-   * - 28
+   * - 29
      - reset synchronizer bypassed on the input FIFO's acknowledge
      - its input is held low by the same reset
-   * - 93 (control)
+   * - 94 (control)
      - the policer takes the count 7 cycles after the header read
      - every entry moves by the same 7 cycles, so no verdict changes
 
-Mutant 93 shows only as a TAT read 7 cycles later against a TIME read. The
+Mutant 94 shows only as a TAT read 7 cycles later against a TIME read. The
 specification gives no latency from the line pins to a header read and lets
 TIME be sampled anywhere within the dummy byte of its read, so no test can
 hold the part to 7 cycles there. The closure record (Mutants) gives the cycle
-arithmetic.
+arithmetic, where the same change is mutant 93 of an earlier draw. Mutant 15
+of the current draw, which lets the cell mover drop a cell's last payload word
+when a header read takes its cycle, is caught only by the ``backlog`` run,
+which puts a header read on a last payload read.

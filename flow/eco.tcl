@@ -124,7 +124,7 @@ proc keep_spare_sizes {spare_masters} {
       }
     }
     lassign [$inst getLocation] x y
-    set buffer_name spare_buffer_[incr ::spare_buffers]
+    set buffer_name load_buffer_spare_[incr ::spare_buffers]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
