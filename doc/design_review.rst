@@ -215,7 +215,7 @@ a flow change that is not made yet, its row says planned.
        the release, with 377 (18.9 us) for 1.0.1 and 382 (19.15 us) for 1.1
        on trial S. The load comparison takes its scan window from the final
        netlist's chain description (383 cycles on build I), and the README
-       and the test description give build I2's chains.
+       and the test description give build I4's chains.
      - trial S: chain description (382 and 381) and scan shift simulation
        (828 cycles, passes). Release 1.1 build G's final netlist: chains
        of 382 and 381, scan shift 828 cycles, passes (runs/closure_1.1.rst);

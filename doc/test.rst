@@ -74,7 +74,7 @@ flops first, so chain 0 holds only line-clock flops, chain 1 passes from the
 line clock to the core clock through the only lockup latch, and chains 2 to 7
 hold core-clock flops.
 
-.. list-table:: Chains of the final netlist of build I2 (closure record of the RTL, constraint and check repairs)
+.. list-table:: Chains of the final netlist of build I4 (closure record of the RTL, constraint and check repairs)
    :header-rows: 1
 
    * - chain
@@ -248,7 +248,7 @@ is unloaded, and one capture cycle.
      - 382
      - 19.15 us
    * - head of main
-     - the final netlist of build I2
+     - the final netlist of build I4
      - 383
      - 19.2 us
 
@@ -263,7 +263,7 @@ functional use, since scan leaves the functional state arbitrary.
 netlist in Icarus with the waveform above and checks each chain's length and
 contents; it passes on the final netlists of runs C and D (818 cycles), on
 the netlist of spare-cell trial S's repaired global route (828 cycles) and on
-the final netlists of builds I and I2 (830 cycles). Capture is timed by
+the final netlists of builds I, I2 and I4 (830 cycles). Capture is timed by
 sign-off in its capture mode but not simulated.
 
 BIST programming notes
@@ -357,7 +357,7 @@ Mutants
 -------
 
 Sign-off's mutant check changes one statement of the RTL at a time and runs
-the main testbench on each change. On build I3 it caught 27 of 30
+the main testbench on each change. On build I4 it caught 27 of 30
 mutants of its draw (90%, 85% needed) and 19 of 20 of its control draw (95%,
 70% needed). None of the four survivors can be told apart at the pins within
 what the interface specification states:

@@ -288,3 +288,73 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - main decks pass (4,342 s); LVS 25 of 25; SIGNOFF PASS
      - 435,850 with 9,088 of spares
      - :doc:`closure_1.1`
+   * - trial t1, tree stage of ee15389 routed by the route stage
+     - ee15389
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run; core_clk skew 0.767 ns with the SRAM pins, 0.564 over the registers (slow)
+     - not kept
+     - :doc:`closure_repairs`
+   * - trial t2, the same placement with the tree stage of a1991e1
+     - a1991e1
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run; core_clk skew 0.492 ns with the SRAM pins, 0.378 over the registers (slow), 0.288 (fast)
+     - not kept
+     - :doc:`closure_repairs`
+   * - build H2, make signoff on a clean checkout of a1991e1, carried on through 54d0d65 and 336b4f8
+     - a1991e1, 336b4f8
+     - GDS and sign-off; the repair stage stopped twice (DPL-0033, RSZ-3006) before 336b4f8
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - sign-off failed a check that was not read before the machine was replaced
+     - not kept
+     - :doc:`closure_repairs`
+   * - build I, make signoff on a clean checkout
+     - 08845c2
+     - GDS, views, sign-off with --record: SIGNOFF FAIL on electrical alone (two scan-enable buffers in capture); own checks pass
+     - +0.508 / +3.803 (sign-off core_clk, flow line_clk)
+     - 0
+     - +0.047 at the fast corner (sign-off); 370 hold buffers, 1.37%
+     - 0
+     - main decks pass (1,858 s); LVS 25 of 25
+     - 443,352 with spares
+     - :doc:`closure_repairs`
+   * - trial E1, repair stage of de4816d on I's routed database
+     - de4816d
+     - repaired routed database, three rounds
+     - +0.509 / +4.375 (flow)
+     - 0
+     - +0.049 at the fast corner (flow); 374 hold buffers, 1.38%
+     - 0
+     - not run; no slew or capacitance miss on a core pin with the test-mode holds lifted
+     - 443,508
+     - :doc:`closure_repairs`
+   * - build I2, make signoff on a clean checkout
+     - de4816d
+     - GDS, views, sign-off with --record: SIGNOFF PASS; own checks pass, exit status 0
+     - +0.353 / +3.820 (sign-off core_clk, flow line_clk)
+     - 0
+     - +0.051 at the fast corner (sign-off); 367 hold buffers, 1.36%
+     - 0
+     - main decks pass (1,784 s); LVS 25 of 25
+     - 443,646 with spares
+     - :doc:`closure_repairs`
+   * - build I4, make signoff on a clean checkout
+     - 7c081fc
+     - GDS, views, sign-off with --record: SIGNOFF PASS; own checks pass, exit status 0
+     - +0.353 / +3.820 (sign-off core_clk, flow line_clk)
+     - 0
+     - +0.051 at the fast corner (sign-off); 367 hold buffers, 1.36%
+     - 0
+     - main decks pass (1,605 s); LVS 25 of 25
+     - 443,646 with 9,163 of spares
+     - :doc:`closure_repairs`

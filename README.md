@@ -10,82 +10,96 @@ over SPI. The die has 96 pads and 11 SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed and filled layout of release 1.0.1 (run D in
-runs/closure_1.0.1.rst): pad ring and seal ring, the six macro rows with the
-four hash ways together facing the header logic, the 260 um gap down the
-middle, and the keep-out at the north-east core corner.
+The picture is the routed and filled layout of build I4 (runs/closure_repairs.rst):
+pad ring and seal ring, the six macro rows with the four hash ways together
+facing the header logic, the 260 um gap down the middle, and the keep-out at
+the north-east core corner.
 
-The design is **signed off** at release 1.0.1. Run D is one uninterrupted
-`make signoff` on a clean checkout of 353f934 with `build/` empty: the flow to
-a filled GDS, the hand-off views, SIGNOFF PASS with `--record`
-(runs/signoff.csv) and every own check, exit status 0. `signoff run
-signoff/crossbill_upc.toml --release` on the same database gives SIGNOFF PASS
-too. Sign-off runs the kit's main design-rule decks and leaves the six extra
-decks out, as a release of over 10,000 cells does, so `make drc-extra` ran
-every deck on the same GDS. The views, their checksums and the decks run on
-each GDS are in [runs/release_1.0.1.rst](runs/release_1.0.1.rst). Release 1.0
-(run C, be96c70) is recorded in [runs/release_1.0.rst](runs/release_1.0.rst).
-[signoff/pending](signoff/pending) is empty.
+The head of main is **signed off** by build I4: one uninterrupted `make
+signoff` on a clean checkout of 7c081fc with `build/` empty, which ran the flow
+to a filled GDS, built the hand-off views, gave SIGNOFF PASS with `--record`
+(runs/signoff.csv) and passed every own check, exit status 0. Sign-off runs
+the kit's main design-rule decks and leaves the six extra decks out, as a
+design of over 10,000 cells does. `make drc-extra` has not run on I4. The
+layout needs no metal ECO, so the tree holds no ECO script or patch. Commits
+after 7c081fc change documents, run records and the pending list only. The
+known weaknesses at the end of this section stay open.
 
-Release 1.1 adds spare cells for fixes in metal alone (Spare cells, below),
-and the flow at the head of main builds it. It is not released yet. Its first
-clean build, E at b40de0a, failed sign-off's electrical check on one macro pin
-at the fast and typical corners. Tracing that found the flow's fast-corner
-parasitics short of 12% of their capacitance since 1.0.1. The fix to that and
-to the repair stage led to build G, which gives SIGNOFF PASS (29 checks, with
-`--record`; setup +0.506 ns, hold +0.050 ns) and passes the project's own checks. G carried on from the routed
-database of a clean build, so it does not meet the release bar of one
-uninterrupted `make signoff` from an empty `build/`. That build, `--release`
-and `make drc-extra` on its GDS are still to run
-([runs/closure_1.1.rst](runs/closure_1.1.rst)).
+I4 carries the repairs recorded in
+[runs/closure_repairs.rst](runs/closure_repairs.rst). RTL freeze was declared at
+commit 470a2d6, and the outline below was derived from that RTL's synthesis. A
+later RTL change needs a reason from a report, a review or a failing test.
+Since the freeze the RTL has changed once, for three faults that a bench run
+shows before the change and not after it: the entry arbiter let host and
+sweep entries delay a cell drained behind a full verdict queue past the
+15-cycle bound (run `backlog`), an access to an unbuilt way's address set
+REFUSED (run `host`), and `rst_n_i` changed the SRAM controls mid-cycle (run
+`reset_core`, with the SRAM wrappers' pin-timing assertion). The 3-way hash
+rows could not hold plain sets of 1,024 connections (`model/hash_fit_check.py`
+in `make model-check`). The scan modes now time hold into the synchronizer
+first stages and time `scan_en_i` in capture (`make scan-timing`), and the skew
+check counts the SRAM clock pins.
 
-RTL freeze was declared at commit 470a2d6, and the outline below was derived
-from that RTL's synthesis. A later RTL change needs a reason from a report, a
-review or a failing test. Since the freeze the RTL has changed once, for four
-faults that a bench run or check shows before the change and not after it:
-the entry arbiter let host and sweep entries delay a cell drained behind a full
-verdict queue past the 15-cycle bound (run `backlog`), an access to an unbuilt
-way's address set REFUSED (run `host`), `rst_n_i` changed the SRAM controls
-mid-cycle (run `reset_core`, with the SRAM wrappers' pin-timing assertion), and
-the 3-way hash rows could not hold plain sets of 1,024 connections
-(`model/hash_fit_check.py` in `make model-check`).
+Release 1.0.1 (run D, 353f934) is the last release with a release record
+([runs/release_1.0.1.rst](runs/release_1.0.1.rst)), and release 1.0 (run C,
+be96c70) is recorded in [runs/release_1.0.rst](runs/release_1.0.rst). Release
+1.1's build G (a0a5ee6) gave SIGNOFF PASS but carried on from a routed
+database ([runs/closure_1.1.rst](runs/closure_1.1.rst)).
+
+Known weaknesses, none of them measured by sign-off:
+
+- A host read issued while a backlog of cells that are all discarded drains,
+  up to about 220 core cycles after an initialization pass, gets no entry
+  before its dummy byte ends, so its data comes too late (interface, Requests
+  that meet). Such cells never wait on the verdict queue, so the rule that
+  leaves the host its slots in a drain does not apply to them. The RTL is
+  unchanged for it, and signoff/pending lists it.
+- The arbiter's head-to-verdict assertion counts the wait of a cell only
+  when the cell buffer's commit-soon flag was high in the three cycles before
+  the cell became visible. Any other cell, such as a held cell released while
+  the line is quiet, is checked by the bench for its data and verdict but not
+  for its latency.
+- At 3 ways, a set of 1,024 connections whose keys differ in ten key bits
+  other than the plain patterns of interface, Lookup, falls short more often
+  than at 4 (125 of 2,000 random choices of ten bits against 2).
 
 ## Targets and results
 
-Figures are from run D (runs/closure_1.0.1.rst): `make signoff` at 353f934
-from a clean checkout, with sign-off one corner at a time on extracted
-parasitics, 5% derates and the specification's uncertainties. Sign-off ran
-with `--record`; its figures are in runs/signoff.csv.
+Figures are from build I4 ([runs/closure_repairs.rst](runs/closure_repairs.rst)):
+`make signoff` at 7c081fc from a clean checkout, with sign-off one corner at a
+time on extracted parasitics, 5% derates and the specification's
+uncertainties. Sign-off ran with `--record`; its figures are in
+runs/signoff.csv.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) | setup WNS +0.271 ns at the slow corner in func, bist and jtag, on way 0's tag compare into hit_q (+0.261 on C) | sign-off slack |
+| core clock | 103.68 MHz (9.645 ns) | setup WNS +0.353 ns at the slow corner in func, bist and jtag, on way 0's tag compare into hit_q | sign-off slack |
 | line clock | 77.76 MHz (12.860 ns) | setup and hold met in every mode and corner | sign-off slack |
-| cell bus | 6.4 ns before cell_clk_o | setup and hold met in every mode and corner | sign-off slack |
-| hold | met at every corner | +0.003 ns worst (fast corner, line_clk, the input FIFO's write address into its SRAM), every mode and corner; +0.049 on C | sign-off slack |
-| hold buffers | under 8% of cell area | 0.72% (188 cells, 3,063 um2) | flow, repair stage |
-| skew | 0.6 ns within a domain, per active edge | core_clk 0.308, line_clk 0.223, tck 0.523 rising / 0.062 falling ns at the slow corner; 0.168, 0.101, 0.311 / 0.025 at the fast corner | make check-physical |
-| supply current | LEF current-density limits | IR drop 0.44% (4.8 mV, sign-off ir); current density at most 19% of the limits on VDD and on VSS | sign-off ir, make check-physical |
-| power | BIST heaviest, 1.25 factor | BIST 48.4 mW of core power against 30.5 mW for back-to-back cells and 17.9 mW for simulated scan shift, at the slow corner; sign-off takes the BIST window and judges the drop at 60.6 mW of core power (1.25 times is 60.5), 71.7 mW with the pads | make load-comparison; sign-off power |
-| slew, capacitance | Liberty limits | no pin over in any mode or corner (46 of 46 items; the 36 pad pins facing the 5 pF board load are judged against their delay tables) | sign-off electrical |
-| clock slew | 150 ps at the typical corner | 73.3 ps at most | sign-off clocks |
+| cell bus | 6.4 ns before cell_clk_o | setup and hold met in every mode and corner (+0.830 ns output setup at slow, +0.662 ns output hold at fast) | sign-off slack |
+| hold | met at every corner and mode, scan capture included | +0.051 ns worst (fast corner, shift and capture, `host_word[31]` into way 2's `A_DIN[31]`); hold into the synchronizer first stages is timed in shift and capture (`make scan-timing`: 37 of 42 first stages reached from core_clk or line_clk, none without a hold check) | sign-off slack; make scan-timing |
+| hold buffers | under 8% of cell area | 1.36% (367 cells, 6,022 um2) | make check-physical |
+| skew | 0.6 ns within a domain, per active edge | over every register and SRAM clock pin: core_clk 0.363 (0.214 over the registers alone), line_clk 0.239, tck 0.532 rising / 0.162 falling ns at the slow corner; 0.172, 0.117, 0.224 / 0.073 at the fast corner | make check-physical |
+| supply current | LEF current-density limits | IR drop 0.49% on VDD (5.28 mV), 0.44% on VSS; current density at most 24% of the limits on VDD and 19% on VSS | sign-off ir, make check-physical |
+| power | BIST heaviest, 1.25 factor | BIST 49.85 mW of core power against 31.83 mW for back-to-back cells and 18.57 mW for simulated scan shift, at the slow corner; sign-off judges the drop at 63.32 mW of core power (1.25 times is 62.31), 74.45 mW with the pads | make load-comparison; sign-off power |
+| slew, capacitance | Liberty limits in every mode | no pin over in any mode or corner (46 of 46 items; the 36 pad pins facing the 5 pF board load are judged against their delay tables); the scan-enable tree is judged in capture | sign-off electrical |
+| clock slew | 150 ps at the typical corner | 69.0 ps at most | sign-off clocks |
 | throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
-| head to verdict | at most 15 core cycles | assertion holds in all 12 bench runs | sign-off bench |
-| gate-level bench | every run on both netlists | all 22 runs pass on the synthesized and final netlists | sign-off gatesim |
-| equivalence | netlists and RTL | proved with scan held off | sign-off equiv |
-| size | at most 40,000 cells (about 20,000 planned) | 17,216 cells in the final netlist, 19,162 from synthesis; 54.0% utilization | sign-off size |
-| die | square, 52% start or pad ring | 2,880 um square, 8,294,400 um2; core 2,169.6 by 2,165.94 um | floorplan, frozen |
+| head to verdict | at most 15 core cycles | the arbiter's assertion holds in all 12 bench runs, the `backlog` run across the end of two initialization passes among them (for the cells it counts, see the known weaknesses) | sign-off bench |
+| gate-level bench | every run on both netlists | all 24 items pass on the synthesized and final netlists | sign-off gatesim |
+| equivalence | netlists and RTL | proved with scan held off (3,207 of 3,207 registers) | sign-off equiv |
+| size | at most 40,000 cells (about 20,000 planned) | 17,294 cells in the final netlist, buffers and ties aside, 19,248 from synthesis; 54.4% utilization | sign-off size |
+| die | square, 52% start or pad ring | 2,880 um square, 8,294,400 um2; core 2,169.6 by 2,165.94 um | floorplan, goals |
 | keep-out | 300 um at the north-east core corner | clear | floorplan check in CI |
 | pads | 80 signal, 16 supply, 24 a side | 96, on their sides | floorplan check in CI |
-| scan | eight chains, balanced, lockup latches | 8 chains of 377 flops, 1 lockup latch; all shift on the final netlist; every scan enable is scan_en_i AND test mode (scripts/scan_enable_check.py) | scripts/scan_shift_sim.sh |
+| scan | eight chains, balanced, lockup latches | 3,058 flops in chains of 383 (chains 0 and 1) and 382, 1 lockup latch; all shift on the final netlist (830 cycles); every scan enable is scan_en_i AND test mode (scripts/scan_enable_check.py); scan_en_i is timed in capture to all 3,059 SCE pins | scripts/scan_shift_sim.sh; make scan-timing |
 | BIST | whole run on the final netlist | 10,260 core cycles to DONE (995 TCK to the read), all 11 macros pass | scripts/bist_sim.sh |
 | four-state | controls known after reset | passes on the final netlist | scripts/fourstate_sim.sh |
-| coverage | 90% lines and branches | 98.95% lines, 95.86% branches | sign-off coverage |
-| mutants | 85% caught | 27 of 30 (90%), control draw 19 of 20; survivors 4, 7, 28 and the control's 93 cannot be told apart at the pins (runs/closure.rst, runs/closure_1.0.1.rst) | sign-off mutants |
-| global routing | no overflow | 0 overflow; core_clk +1.086 ns at the slow corner on global-route parasitics after repair, +0.096 ns routed before the repair stage | flow, route stage |
-| detailed routing | no violations, no opens | 0 router violations; every route step's pin-to-pin trace finds no open net; sign-off routing passes (0 of 26,706 nets open, no signal wire on TopMetal1 or TopMetal2) | flow; sign-off routing |
+| coverage | 90% lines and branches | 98.98% lines, 95.87% branches | sign-off coverage |
+| mutants | 85% caught | 27 of 30 (90%), control draw 19 of 20; survivors 4, 7, 29 and the control's 94 cannot be told apart at the pins (doc/test.rst, Mutants) | sign-off mutants |
+| global routing | no overflow | 0 overflow; core_clk +1.041 ns at the slow corner on global-route parasitics after repair, +0.052 ns routed before the repair stage | flow, route stage |
+| detailed routing | no violations, no opens | 0 router violations; sign-off routing passes (0 of 27,370 nets open, no signal wire on TopMetal1 or TopMetal2) | flow; sign-off routing |
 | antennas, grid, placement, routing layers | clean; no signal wire on TopMetal1 or TopMetal2 | pass | sign-off |
-| DRC | clean, no waiver | main decks pass on D (4,404 s), 1,076 Pad.fR markers at the kit's bond pads noted and not counted; main and extra decks (863 rules) pass on the same GDS in `make drc-extra` (15,055 s) | sign-off drc; make drc-extra |
+| DRC | clean, no waiver | main decks pass (1,605 s), 1,076 Pad.fR markers at the kit's bond pads noted and not counted; the extra decks have not run on I4 (on release 1.0.1's GDS, `make drc-extra` passed 863 rules in 15,055 s) | sign-off drc |
 | LVS | clean | passes, 25 of 25 items | sign-off lvs |
 
 Open items stand in [signoff/pending](signoff/pending). Run records are in
@@ -130,7 +144,7 @@ floorplan check and the scan-mode timing check on the stitched database.
 | `scripts/bsdl_check.py` | holds the BSDL to the RTL, final netlist and pad ring, and writes tb/tap_values.svh |
 | `make views` | hand-off views of the final database in build/views, with a manifest |
 | `make check-physical` | clock skew per corner over registers and SRAM clock pins, hold-buffer share, utilization, feed points and current density on the final database |
-| `make load-comparison` | power of BIST, back-to-back cells and scan shift on the final database |
+| `make load-comparison` | power of BIST, back-to-back cells and scan shift on the final database; fails unless BIST is heaviest, sign-off's power window lies within it, and sign-off judges the drop at 1.25 times its core power or more |
 | `make load-comparison-cases` | the comparison's failure conditions, each on a bad input from tests/cases |
 | `make clock-nets` | slew, current density and coupling of every clock net of the final database |
 | `make spares-report` | spare cells on the final database: count, area, use, FIRM and dont-touch state, reach, and a picture with the groups marked |
@@ -167,12 +181,14 @@ the spares.
 
 ![spare groups](runs/spares.png)
 
-The picture is build G's final layout with the 31 spare groups in red, fill
-and wires hidden (runs/closure_1.1.rst). On G the spares are 707 cells and
-9,088 um2, 2.13% of the design's 426,761 um2 of standard cells; utilization is
-54.06% without them and 54.25% with them. Every synthesized cell lies within
-379.2 um of a spare of every kind, and 17 of them, moved by legalization and
-repair, are beyond the planned 350 um for one to three kinds. The 40 other
-cells beyond 350 um were added after the spares stage (hold buffers, antenna
-diodes, cell bus delay cells, repair buffers and two clock trunk drivers, the
-farthest 705 um away beside the TCK pad).
+The picture is build I4's final layout with the spare groups in red, fill
+and wires hidden (runs/closure_repairs.rst). On I4 the spares are 726 cells
+and 9,163 um2, 2.11% of the design's 434,483 um2 of standard cells;
+utilization is 54.22% without them and 54.42% with them. None is in use. The
+plan puts every cell within 350 um of a spare of every kind, and on I4 41
+cells lie farther from a spare of some kind. Eight of them are synthesized
+cells moved by legalization and repair, the farthest a boundary register flop
+477 um from a spare flop on tck. The others were added after the spares stage
+(clock trunk and balance buffers, cell bus delay cells, hold and repair
+buffers, antenna diodes), the farthest the TCK feed driver beside its pad,
+550 um from a spare gate.
