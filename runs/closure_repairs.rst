@@ -305,6 +305,11 @@ BIST nets.
 What was not run
 ----------------
 
-``signoff run --release`` and ``make drc-extra`` (the kit's extra rule decks,
-over three hours) have not run on I4's GDS. The fast-corner hold of I4 is
+``signoff run signoff/crossbill_upc.toml --release`` on I4's database, in
+its own output folder, gives::
+
+    SIGNOFF PASS crossbill_upc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make drc-extra`` (the kit's extra rule decks, over three hours) has not run
+on I4's GDS. The fast-corner hold of I4 is
 +0.051 ns, close to the flow's 0.05 ns margin.

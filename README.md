@@ -20,7 +20,9 @@ signoff` on a clean checkout of 7c081fc with `build/` empty, which ran the flow
 to a filled GDS, built the hand-off views, gave SIGNOFF PASS with `--record`
 (runs/signoff.csv) and passed every own check, exit status 0. Sign-off runs
 the kit's main design-rule decks and leaves the six extra decks out, as a
-design of over 10,000 cells does. `make drc-extra` has not run on I4. The
+design of over 10,000 cells does. `signoff run signoff/crossbill_upc.toml
+--release` on I4's database gives SIGNOFF PASS too (30 checks). `make
+drc-extra` has not run on I4. The
 layout needs no metal ECO, so the tree holds no ECO script or patch. Commits
 after 7c081fc change documents, run records and the pending list only. The
 known weaknesses at the end of this section stay open.
