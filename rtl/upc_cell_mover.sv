@@ -166,10 +166,12 @@ module upc_cell_mover (
   assign cells_left = enable & (header_count_next != write_count);
   assign room = (admitted < 5'd4) & (output_needed < 5'd16);
 
-  // A cell kept back by the verdict queue or the output FIFO is held. While a
-  // host entry starts, its release waits, so that it cannot become visible in
-  // the first 5 cycles of the entry and wait more than 2 cycles behind it.
-  assign waiting_next = cells_left & room & (cell_waiting | ~cell_held | ~defer_release);
+  // A cell kept back by the verdict queue or the output FIFO is held, and so
+  // is the next cell of a backlog at a header read while defer_release is
+  // set. A held cell is released only when defer_release is clear, so that
+  // it cannot become visible in the first 5 cycles of a host entry and wait
+  // more than 2 cycles behind it.
+  assign waiting_next = cells_left & room & ((cell_waiting & ~hdr_read) | ~(cell_held | hdr_read) | ~defer_release);
   assign held_next = cells_left & ~waiting_next;
 
   always_ff @(posedge clk or negedge rst_n) begin

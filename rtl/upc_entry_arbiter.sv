@@ -62,13 +62,13 @@ module upc_entry_arbiter (
                       && !cell_held
                       && (commit_quiet || prompt_cell);
 
-  // While a backlog drains behind the verdict queue, a cell is released every
-  // 13 cycles, one cycle short of a host entry and the 2 cycles a cell may
-  // wait. The host therefore takes the slot and the mover holds the next
-  // release through entry cycle 4, so the host reads within its dummy byte.
-  // Later cells are behind the held one, and the sweep waits for the end.
+  // In a backlog the next cell would be released in the cycle of each header
+  // read and take every slot. While the host waits, the mover holds that cell
+  // instead, the host takes the next slot, and the release waits through
+  // entry cycle 4, so the cell waits at most 2 cycles. This holds whatever the
+  // verdicts, and the sweep waits for the end of the backlog.
   assign backlog_slot = slot_free && !cell_waiting && cell_held;
-  assign defer_release = choose_host || (last_start_host && (age <= 4'd4));
+  assign defer_release = host_req || choose_host || (last_start_host && (age <= 4'd4));
 
   assign choose_init = init_busy && slot_free;
   assign choose_cell = !init_busy && slot_free && cell_waiting;
