@@ -179,10 +179,8 @@ build of 3 to 6 ways holds any set whose keys take every value of ten
 consecutive key bits, or of VPI bits 0 to p-1 together with 10-p consecutive
 VCI bits, and agree in all other bits. VPI 0 with VCI 8i + c (i < 1,024) and
 VPI 0 to 63 with VCI 0 to 15 are such sets. Other sets may not fit whatever the
-placement. Of 2,000 random choices of ten varying key bits, 125 fall short at 3
-ways, 2 at 4 ways and none at 5 or 6 ways. At 3 ways the keys k and k XOR
-0x6389904 have the same three entries, while from 4 ways on no two keys share
-all their entries.
+placement. At 3 ways the keys k and k XOR 0x6389904 have the same three
+entries, while from 4 ways on no two keys share all their entries.
 
 Each entry is a 64-bit word of a (64,57) extended Hamming code. The 57 data
 bits d[56:0] are:

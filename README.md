@@ -61,9 +61,9 @@ Known weaknesses, none of them measured by sign-off:
   the cell became visible. Any other cell, such as a held cell released while
   the line is quiet, is checked by the bench for its data and verdict but not
   for its latency.
-- At 3 ways, a set of 1,024 connections whose keys differ in ten key bits
-  other than the plain patterns of interface, Lookup, falls short more often
-  than at 4 (125 of 2,000 random choices of ten bits against 2).
+- A set of 1,024 connections whose keys differ in ten key bits other than
+  the plain patterns of interface, Lookup, may not fit the table at any way
+  count, whatever the placement.
 
 ## Targets and results
 
