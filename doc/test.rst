@@ -386,3 +386,17 @@ arithmetic, where the same change is mutant 93 of an earlier draw. Mutant 15
 of the current draw, which lets the cell mover drop a cell's last payload word
 when a header read takes its cycle, is caught only by the ``backlog`` run,
 which puts a header read on a last payload read.
+
+The ``backlog`` run also plays back-to-back cells of a disabled connection
+(contract word 0) across the end of an initialization pass, once after
+DATAPATH_RESET and once after ``rst_n_i`` with the tables loaded. Every one of
+these cells is discarded, so none is held behind the verdict queue, and the 16
+queued cells and those that follow take every entry until the mover holds one
+back for a waiting host request. The connection's counters are written to 0x12345 passed and
+0x678 non-conforming before each burst, and one read of them has its last
+address bit 80 core cycles after the pass end that the bench expects, which it
+knows to within 16 cycles. The passed half must read 0x12345 exactly, and the
+non-conforming half 0x678 plus 8 to 24, the cells that can take an entry
+between the pass end and the first data bit, 900 ns after the last address
+bit. A read whose entry waits until the backlog is gone, about 210 core cycles
+after the pass end, returns zeros and fails in both phases.

@@ -34,6 +34,7 @@ OP_WRITE = 0x02
 OP_READ = 0x03
 OP_RAW_WRITE = 0x06
 OP_READ_MASKED = 0x13
+OP_READ_HALVES = 0x23
 OP_UNKNOWN = 0x10
 
 # plan words shared with tb/crossbill_upc_tb.sv
@@ -1512,6 +1513,19 @@ PASS_CYCLES = 8192
 # header was written at the first. The mover must give that cycle to the header read.
 DRAIN_DISCARDS = (2, 3, 7)
 
+# A disabled connection whose cells are all discarded leaves nothing in the verdict queue, so its
+# backlog is never held behind it. Its counters are set to these values before each of its bursts.
+PRESET_PASSED = 0x00012345
+PRESET_NONCONFORMING = 0x00000678
+DISCARD_CELLS = 60
+
+# The timed read's last address bit comes this many core cycles after the pass end that the bench
+# expects, which it knows to within PASS_END_SPREAD cycles. The host samples the first data bit
+# 900 ns after the last address bit (8 dummy bits and one more SCLK period).
+READ_OFFSET = 80
+PASS_END_SPREAD = 16
+DATA_DUE_CYCLES = 9 * SPI_BIT_NS / (LINE_NS / m.CORE_PER_LINE)
+
 
 def backlog():
     case = Case("backlog", 8)
@@ -1522,6 +1536,9 @@ def backlog():
     case.connection(connection, m.Contract(0, 0, 0, 0, clp0_only=True, peak=False), way=0)
     disabled = 411
     case.connection(disabled, m.Contract(10, 100, 10, 100, enable=False), way=1)
+    drained = 412
+    case.connection(drained, m.Contract(enable=False, peak=False), way=1)
+    assert case.contracts[drained].word() == 0
     lead_entries = 500 / m.CORE_PER_LINE
 
     # a few cells ahead, so that the counter reads have a floor above zero
@@ -1537,6 +1554,16 @@ def backlog():
     case.end_segment()
     case.idle_loop()
 
+    # discarded cells only, from 500 core cycles before the pass end, after DATAPATH_RESET and after rst_n_i
+    discard_bursts = []
+    for _ in range(2):
+        case.segment()
+        burst_start = len(case.stream.entries)
+        cells = [case.data_cell(drained, clp=1) for _ in range(DISCARD_CELLS)]
+        case.end_segment()
+        case.idle_loop()
+        discard_bursts.append((burst_start, cells))
+
     # rst_n_i a few cells into a burst that runs on across the end of the pass
     case.segment()
     before = [case.data_cell(connection, clp=1) for _ in range(30)]
@@ -1549,17 +1576,18 @@ def backlog():
     # The first 16 cells queue in the input FIFO and the rest are dropped until the pass ends.
     # The bench can start the burst only at the end of an idle loop, up to 53 line clocks late,
     # so the pass end is taken as uncertain by 150 line clocks either way.
-    first_end = start + lead_entries
-    for index, cell in enumerate(first):
-        commit = case.stream.commit_entry(cell)
-        if index < 16:
-            case.fate([cell])
-        elif commit < first_end - 150:
-            case.fate([cell], "no")
-        elif commit < first_end + 250:
-            case.fate([cell], "maybe", "maybe", "maybe")
-        else:
-            case.fate([cell])
+    for burst_start, cells in [(start, first)] + discard_bursts:
+        burst_end = burst_start + lead_entries
+        for index, cell in enumerate(cells):
+            commit = case.stream.commit_entry(cell)
+            if index < 16:
+                case.fate([cell])
+            elif commit < burst_end - 150:
+                case.fate([cell], "no")
+            elif commit < burst_end + 250:
+                case.fate([cell], "maybe", "maybe", "maybe")
+            else:
+                case.fate([cell])
 
     # After rst_n_i the delineator hunts again and the FIFO takes the first 16 cells it passes.
     release = reset_entry + 200 / LINE_NS
@@ -1579,12 +1607,36 @@ def backlog():
             assert cell.serial in passed_always
             case.fate([cell])
     case.fate(ahead)
-    for cell in ahead + first + before + after:
+    discarded = [cell for _, cells in discard_bursts for cell in cells]
+    for cell in ahead + first + discarded + before + after:
         case.flow([cell], case.timeline.new_epoch())
+
+    def preset(policer):
+        state = policer.state(drained).copy()
+        state.passed = m.Range(PRESET_PASSED, PRESET_PASSED)
+        state.nonconforming = m.Range(PRESET_NONCONFORMING, PRESET_NONCONFORMING)
+        policer.states[drained] = state
+
+    case.event(discard_bursts[0][1][0].serial, lambda policer: (policer.reset_tats(), preset(policer)))
+    case.event(discard_bursts[1][1][0].serial,
+               lambda policer: (policer.reset_tats(), policer.reset_registers(), preset(policer)))
     case.event(after[0].serial, lambda policer: (policer.reset_tats(), policer.reset_registers()))
     case.run()
-    assert all(cell.verdict == ("discard" if cell.key == case.keys[disabled] else "pass")
-               for cell in ahead + first + before + after if cell.stored == "yes")
+    assert all(cell.verdict == ("discard" if cell.key in (case.keys[disabled], case.keys[drained]) else "pass")
+               for cell in ahead + first + discarded + before + after if cell.stored == "yes")
+
+    # Counters preset before each discard burst, and read once while its backlog drains. The cells
+    # take every entry from the pass end until the read's request, which comes after its last
+    # address bit, and the read must have its entry before its first data bit is sampled.
+    earliest = int((READ_OFFSET - PASS_END_SPREAD) // m.ENTRY_CYCLES)
+    latest = int(-(-(READ_OFFSET + PASS_END_SPREAD + DATA_DUE_CYCLES) // m.ENTRY_CYCLES))
+    burst_cycles = DISCARD_CELLS * m.CELL_BYTES / 4 * m.CORE_PER_LINE
+    assert burst_cycles > 500 + READ_OFFSET + PASS_END_SPREAD + DATA_DUE_CYCLES
+    preset_word = (PRESET_NONCONFORMING << 32) | PRESET_PASSED
+    for group in (2, 4):
+        case.op(group, OP_WRITE, 0x4000 + drained, preset_word)
+        case.op(group + 1, OP_READ_HALVES, 0x4000 + drained, preset_word + (earliest << 32),
+                preset_word + (latest << 32))
 
     dropped = [cell for cell in after if cell.stored == "no"]
     uncertain = [cell for cell in after if cell.stored == "maybe"]
@@ -1594,6 +1646,7 @@ def backlog():
     case.parameter(3, PASS_CYCLES)
     case.parameter(4, case.first_expected(before))
     case.parameter(5, case.first_expected(first))
+    case.parameter(6, READ_OFFSET)
     case.expect_connections(1)
     case.expect_registers(1, drops=m.Range(len(dropped), len(dropped) + len(uncertain)))
     case.expect_status(1, 0x0F)

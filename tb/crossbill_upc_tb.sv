@@ -23,6 +23,7 @@ module crossbill_upc_tb;
   localparam logic [7:0] OP_READ = 8'h03;
   localparam logic [7:0] OP_RAW_WRITE = 8'h06;
   localparam logic [7:0] OP_READ_MASKED = 8'h13;
+  localparam logic [7:0] OP_READ_HALVES = 8'h23;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CONTROL = 16'h0001;
@@ -505,11 +506,19 @@ module crossbill_upc_tb;
       width = int'(op[135:128]);
       low = op[127:64];
       high = op[63:0];
-      if (kind != OP_READ && kind != OP_READ_MASKED) begin
+      if (kind != OP_READ && kind != OP_READ_MASKED && kind != OP_READ_HALVES) begin
         spi_frame(kind, address, low, value);
         continue;
       end
       spi_read(address, value);
+      if (kind == OP_READ_HALVES) begin
+        if (value[31:0] < low[31:0] || value[31:0] > high[31:0] || value[63:32] < low[63:32]
+            || value[63:32] > high[63:32]) begin
+          fail($sformatf("read %04x = %016x, expected bits 31:0 %0d to %0d and bits 63:32 %0d to %0d", address,
+                         value, low[31:0], high[31:0], low[63:32], high[63:32]));
+        end
+        continue;
+      end
       if (kind == OP_READ_MASKED) begin
         if ((value & high) !== low) begin
           fail($sformatf("read %04x = %016x, expected %016x under mask %016x", address, value, low, high));
@@ -894,7 +903,9 @@ module crossbill_upc_tb;
 
   // Back-to-back cells of one connection across the end of an initialization pass, first after
   // DATAPATH_RESET and then after rst_n_i, with that connection's passed counter read back to back
-  // from 2 us before the pass ends. The pass end is timed from the write or release that starts it.
+  // from 2 us before the pass ends. Between the two, the same with a disabled connection, whose
+  // counters are read once in its drain. The pass end is timed from the write or release that
+  // starts it.
   task automatic scenario_backlog();
     realtime pass_end;
     play_through(1);
@@ -910,7 +921,26 @@ module crossbill_upc_tb;
     wait_segment(4);
     wait_delivered(parameter_word(4), 30.0);
 
-    play_through(5);
+    // discarded cells only
+    run_ops(2);
+    spi_write(REG_CONTROL, 64'h2);
+    spi_write(REG_CONTROL, 64'h0);
+    pass_end = $realtime - SPI_GAP + real'(parameter_word(3)) * core_period;
+    discard_drain(pass_end, 5, 3);
+    wait_segment(6);
+
+    run_ops(4);
+    monitor_expect_reset();
+    rst_n_i = 1'b0;
+    #200.0;
+    @(posedge core_clk_i);
+    #0.5;
+    rst_n_i = 1'b1;
+    pass_end = $realtime + real'(parameter_word(3)) * core_period;
+    discard_drain(pass_end, 7, 5);
+    wait_segment(8);
+
+    play_through(9);
     wait_marker(0);
     monitor_expect_reset();
     rst_n_i = 1'b0;
@@ -921,7 +951,7 @@ module crossbill_upc_tb;
     rst_n_i = 1'b1;
     pass_end = $realtime + real'(parameter_word(3)) * core_period;
     drain_reads(pass_end);
-    wait_segment(6);
+    wait_segment(10);
     wait_all_delivered(50.0);
     run_ops(1);
   endtask
@@ -929,6 +959,15 @@ module crossbill_upc_tb;
   task automatic drain_reads(input realtime pass_end);
     #(pass_end - 2000.0 - $realtime);
     stepping_reads(16'h4000 + 16'(parameter_word(2)), parameter_word(2));
+  endtask
+
+  // a burst from 500 core cycles before the pass end, and one read whose last address bit comes
+  // a set number of core cycles after it
+  task automatic discard_drain(input realtime pass_end, input int segment, input int group);
+    #(pass_end - real'(parameter_word(0)) * core_period - $realtime);
+    play_through(segment);
+    #(pass_end + real'(parameter_word(6)) * core_period - SPI_LEAD - 23.0 * 2.0 * SPI_HALF - $realtime);
+    run_ops(group);
   endtask
 
   // delineation and line_stop: host operations at each marker
