@@ -329,18 +329,19 @@ edge of the 64th data bit. A register write takes effect at the 4th edge. A
 table, contract, TAT or counter write is an entry, which starts at the 5th edge
 at the earliest, by the 12th while no cell arrives and by the 29th with cells
 arriving. While a backlog of cells drains from the input FIFO, for example after
-an initialization pass with the line running, the cells go first and the entry
-starts by the 227th edge. The word is stored 3 edges after the entry starts in a
-table, 7 in the contract and 15 in the TATs and counters, so by the 44th edge,
-or the 242nd during a drain. A fall of ``rst_n_i`` loses the write, and nothing
-records the loss, unless the word is stored by the second rising ``core_clk_i``
-edge after the fall. A frame cut short by ``spi_cs_n_i`` rising does nothing. A
-frame that ``rst_n_i`` interrupts must be ended by raising ``spi_cs_n_i`` before
-any further SCLK edge, because after the release the slave does not wait for
-``spi_cs_n_i`` high and would take the rest of the frame as a new one. A read
-starts when the last address bit has been received, and its data is sampled by
-the host on the 64 rising edges after the dummy byte. Unknown opcodes are
-ignored. RAW WRITE differs from WRITE only on the tables.
+an initialization pass with the line running, and until the cells arriving after
+it are taken promptly again, the entry starts by the 44th edge. The word is
+stored 3 edges after the entry starts in a table, 7 in the contract and 15 in
+the TATs and counters, so by the 44th edge, or the 59th during a drain. A fall
+of ``rst_n_i`` loses the write, and nothing records the loss, unless the word is
+stored by the second rising ``core_clk_i`` edge after the fall. A frame cut
+short by ``spi_cs_n_i`` rising does nothing. A frame that ``rst_n_i`` interrupts
+must be ended by raising ``spi_cs_n_i`` before any further SCLK edge, because
+after the release the slave does not wait for ``spi_cs_n_i`` high and would take
+the rest of the frame as a new one. A read starts when the last address bit has
+been received, and its data is sampled by the host on the 64 rising edges after
+the dummy byte. Unknown opcodes are ignored. RAW WRITE differs from WRITE only
+on the tables.
 
 Address map
 -----------
@@ -567,12 +568,10 @@ Requests that meet
      - functional state is lost; the part needs ``rst_n_i`` after test mode
    * - host entries at full line rate
      - one host or sweep entry is admitted 8 cycles after the header read of
-       each cell that did not wait; while a backlog drains behind the verdict
-       queue or the output FIFO, a host entry delays the release of the next
-       held cell by up to 5 cycles, so a read returns within its dummy byte. A
-       backlog of cells that are all discarded is never held, so it takes
-       every entry until it is gone (up to about 220 core cycles), and a read
-       issued then returns its data too late
+       each cell that did not wait; while a backlog drains, whatever the
+       verdicts, a waiting host entry takes the slot after the next header
+       read, and the cell behind is released in entry cycle 5 of the host
+       entry, so a read returns within its dummy byte
 
 Test access port
 ----------------

@@ -173,13 +173,16 @@ delays that cell by one cycle at most, which keeps it within 15 cycles from
 head to verdict. An assertion in the arbiter checks this bound in every bench
 run.
 
-A backlog that drains behind a full verdict queue is released every 13 cycles,
-one cycle short of a host entry plus the 2 cycles a cell may wait for its header
-read. So that a host read still returns within its dummy byte, a host entry may
-also start in a free slot while a cell is held and none waits, and the mover
-then keeps the held cell back through entry cycle 4 of the host entry. The cell
-becomes visible in entry cycle 5 at the earliest and waits at most 2 cycles.
-The sweep waits until no cell is held.
+In a backlog the next cell is already in the input FIFO at each header read,
+so it would take every slot until the backlog is gone. That takes up to about
+220 cycles after an initialization pass, far longer than the dummy byte of a
+host read. While a host entry waits, the mover therefore holds the next cell of
+a backlog at each header read, just as it holds a cell that the verdict queue
+keeps back, whatever the verdicts. A host entry may start in a free slot while
+a cell is held and none waits, and the mover keeps the held cell back until the
+host request has been taken and through entry cycle 4 of the host entry. The
+cell becomes visible in entry cycle 5 at the earliest and waits at most 2
+cycles. The sweep waits until no cell is held.
 
 Time and TATs. The time count runs from ``rst_n_i`` and is never cleared by a
 soft reset. An initialization pass writes both TATs of every connection to the

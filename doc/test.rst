@@ -357,7 +357,7 @@ Mutants
 -------
 
 Sign-off's mutant check changes one statement of the RTL at a time and runs
-the main testbench on each change. On build I4 it caught 27 of 30
+the main testbench on each change. On build J it caught 27 of 30
 mutants of its draw (90%, 85% needed) and 19 of 20 of its control draw (95%,
 70% needed). None of the four survivors can be told apart at the pins within
 what the interface specification states:
@@ -368,7 +368,7 @@ what the interface specification states:
    * - mutant
      - change
      - reason
-   * - 4, 7
+   * - 5, 8
      - a FIFO enable register without reset
      - reloaded before it is used
    * - 29
@@ -382,21 +382,21 @@ Mutant 94 shows only as a TAT read 7 cycles later against a TIME read. The
 specification gives no latency from the line pins to a header read and lets
 TIME be sampled anywhere within the dummy byte of its read, so no test can
 hold the part to 7 cycles there. The closure record (Mutants) gives the cycle
-arithmetic, where the same change is mutant 93 of an earlier draw. Mutant 15
-of the current draw, which lets the cell mover drop a cell's last payload word
-when a header read takes its cycle, is caught only by the ``backlog`` run,
-which puts a header read on a last payload read.
+arithmetic, where the same change is mutant 93 of an earlier draw. Mutant 3
+of the current draw, which releases the next cell of a backlog at a header read
+while a host entry waits, is caught only by the ``backlog`` run, by its counter
+read in a drain of discarded cells.
 
 The ``backlog`` run also plays back-to-back cells of a disabled connection
 (contract word 0) across the end of an initialization pass, once after
 DATAPATH_RESET and once after ``rst_n_i`` with the tables loaded. Every one of
 these cells is discarded, so none is held behind the verdict queue, and the 16
 queued cells and those that follow take every entry until the mover holds one
-back for a waiting host request. The connection's counters are written to 0x12345 passed and
-0x678 non-conforming before each burst, and one read of them has its last
-address bit 80 core cycles after the pass end that the bench expects, which it
-knows to within 16 cycles. The passed half must read 0x12345 exactly, and the
-non-conforming half 0x678 plus 8 to 24, the cells that can take an entry
-between the pass end and the first data bit, 900 ns after the last address
-bit. A read whose entry waits until the backlog is gone, about 210 core cycles
-after the pass end, returns zeros and fails in both phases.
+back for a waiting host request. The connection's counters are written to
+0x12345 passed and 0x678 non-conforming before each burst, and one read of them
+has its last address bit 80 core cycles after the pass end that the bench
+expects, which it knows to within 16 cycles. The passed half must read 0x12345
+exactly, and the non-conforming half 0x678 plus 8 to 24, the cells that can
+take an entry between the pass end and the first data bit, 900 ns after the
+last address bit. A read whose entry waits until the backlog is gone, about 210
+core cycles after the pass end, returns zeros and fails in both phases.

@@ -50,17 +50,20 @@ database ([runs/closure_1.1.rst](runs/closure_1.1.rst)).
 
 Known weaknesses, none of them measured by sign-off:
 
-- A host read issued while a backlog of cells that are all discarded drains,
-  up to about 220 core cycles after an initialization pass, gets no entry
-  before its dummy byte ends, so its data comes too late (interface, Requests
-  that meet). Such cells never wait on the verdict queue, so the rule that
-  leaves the host its slots in a drain does not apply to them. The RTL is
-  unchanged for it, and signoff/pending lists it.
 - The arbiter's head-to-verdict assertion counts the wait of a cell only
   when the cell buffer's commit-soon flag was high in the three cycles before
   the cell became visible. Any other cell, such as a held cell released while
   the line is quiet, is checked by the bench for its data and verdict but not
   for its latency.
+- The head-to-verdict bound, as the arbiter's assertion counts it, leaves
+  out waits behind another cell's entry and held cells (specification,
+  Admission). A cell that becomes visible at the end of a drain while the
+  previous cell's entry holds the slot waits up to 8 cycles, 20 from visible
+  to verdict. A cell that reaches the input FIFO in the cycle of another
+  cell's header read while a host entry waits is held behind the host entry,
+  and its header read comes up to 15 cycles after the cell was counted. Both
+  figures are from a randomized simulation of the cell buffer and the
+  arbiter (1.3 billion core cycles) that is not kept in the tree.
 - A set of 1,024 connections whose keys differ in ten key bits other than
   the plain patterns of interface, Lookup, may not fit the table at any way
   count, whatever the placement.
