@@ -8,8 +8,8 @@ set logs $views/logs
 set design crossbill_upc
 
 # Worst slack, endpoint count and slack sum of each capture clock, setup
-# and hold. A written SDC must give the same figures as its sources on
-# the same netlist.
+# and hold. A written SDC must give the figures of its sources on the
+# same netlist, to the rounding of write_sdc (flow/fingerprint.tcl).
 proc write_timing_fingerprint {file} {
   set lines {}
   foreach delay {max min} {
@@ -33,6 +33,8 @@ proc write_timing_fingerprint {file} {
   puts $channel [join $lines "\n"]
   close $channel
 }
+
+source flow/fingerprint.tcl
 
 # Runs a read command and fails on any warning or error that it prints.
 # OpenROAD's messages pass through its logger, OpenSTA's through its
@@ -270,7 +272,7 @@ switch $step {
       lappend figures [read $channel]
       close $channel
     }
-    if {[lindex $figures 0] ne [lindex $figures 1]} {
+    if {![fingerprints_agree {*}$figures]} {
       error "$sdc times differently from constraints/$mode.sdc:\n[lindex $figures 0]\n--\n[lindex $figures 1]"
     }
     puts [lindex $figures 1]

@@ -8,13 +8,16 @@ need() {
   done
 }
 
-need python3 verilator yosys openroad signoff make git
+need python3 tclsh verilator yosys openroad signoff make git
 
 mkdir -p build
 export TMPDIR=/tmp
 
 echo "== reference model and generated cases"
 make model-check
+
+echo "== views' constraint comparison on its cases"
+tclsh scripts/fingerprint_cases.tcl
 
 echo "== lock, design, bench, coverage, mutants"
 signoff run signoff/crossbill_upc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -31,4 +34,4 @@ make check-floorplan
 echo "== scan-mode timing on the stitched database"
 make scan scan-timing
 
-echo "6 passed, 0 failed"
+echo "7 passed, 0 failed"
