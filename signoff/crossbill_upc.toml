@@ -89,7 +89,7 @@ reason = "boundary-register capture in SAMPLE/PRELOAD and EXTEST: the tester hol
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_cell_buffer.u_output_fifo.buffer_word[2][21]", "u_core.u_pipeline.u_policer.write_passed[6]", "u_core.u_pipeline.u_policer.write_passed[7]", "u_core.u_pipeline.u_policer.update_sustained", "u_core.u_pipeline.host_word[0]", "u_core.u_host.u_registers.counters[48]", "u_core.u_host.u_registers.counters[283]", "u_core.u_cell_buffer.u_cell_mover.queue_header[2][24]"]
+from = ["u_core.u_cell_buffer.u_output_fifo.u_macro.b_dout_q[21]", "u_core.u_pipeline.u_policer.write_passed[26]", "u_core.u_pipeline.u_policer.write_passed[27]", "u_core.u_pipeline.u_policer.u_peak.difference_q[4]", "u_core.u_cell_buffer.u_cell_mover.stage1_valid", "u_core.u_host.u_registers.counters[20]", "u_core.u_host.u_registers.counters[262]", "u_core.u_cell_buffer.u_input_fifo.u_macro.a_dout_q[18]"]
 to = ["u_core.u_tap.u_boundary.cells"]
 modes = ["capture"]
 reason = "the last flop of each scan chain drives its cell-bus pad through the scan-out mux in test mode, and the boundary register reads the pads; with SCAN_MODE loaded the TAP never captures into the boundary register, and the tester holds TCK still while it scans. The chains are stitched in placement order, so this list is the chain tails of the current placement (the last flop of each chain in the chain description)"
