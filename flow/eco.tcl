@@ -174,6 +174,12 @@ proc repair_and_route {round parasitics estimate} {
   # trial S, which its routed wires took back in every round.
   repair_timing -setup -hold -skip_pin_swap -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3 -repair_tns 100 -verbose
   lift_mode_holds
+
+  # Hold again with the test-mode registers free. On build J0 the scan
+  # input of a contract flop that follows bist_en in its chain missed hold
+  # by 0.073 ns in shift and capture at the fast corner, a path that the
+  # functional case analysis leaves untimed.
+  repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   keep_spare_sizes $spare_masters
   size_up_drivers
   restore_mode_holds

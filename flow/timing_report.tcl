@@ -85,7 +85,7 @@ proc run_session {name corners commands} {
 # cell bus about 3 ns short of hold at the fast corner. The parasitics
 # are the placement or global routes' estimate, or the SPEF files of a
 # stem, one for each corner. The worst setup and hold slack over every clock and
-# corner are returned.
+# corner are returned, the hold slack with the test-mode registers free too.
 proc report_timing_by_corner {title database parasitics} {
   set stem [string map {" " _} [string tolower $title]]
   foreach corner $::env(CORNERS) {
@@ -114,6 +114,10 @@ proc report_timing_by_corner {title database parasitics} {
         if {[regexp "^$title .* $check WNS (\\S+)" $line -> slack] && [string is double -strict $slack]} {
           lappend slacks($check) $slack
         }
+      }
+      if {[regexp "^$title hold \\S+ +\\d+ endpoints under .* worst (\\S+)$" $line -> slack] &&
+          [string is double -strict $slack]} {
+        lappend slacks(hold) $slack
       }
     }
   }
