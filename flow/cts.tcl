@@ -428,16 +428,38 @@ global_route -congestion_iterations 30
 # buffer goes in front of that trunk buffer instead.
 set balance_window 0.15
 set balance_cell sg13g2_buf_4
-for {set round 0} {$round < 8} {incr round} {
+
+# A balance buffer can make its group much later than one buffer's delay.
+# On build J0 the buffer in front of the BIST engine's first group moved
+# that group from early to 0.5 ns behind every other group, and that
+# stayed so with the buffer taken back. The other groups then need about
+# four more rounds to catch up, and eight rounds left 29 of them early,
+# and the SRAM groups then need more rounds as well. A group that jumps by
+# more than jump_limit is reported.
+set jump_limit 0.3
+set previous_means {}
+for {set round 0} {$round < 14} {incr round} {
   estimate_parasitics -global_routing
   set spans {}
   set groups {}
+  set means_now {}
   dict for {group pins} $group_sinks {
     dict for {class values} [edge_latencies $pins slow] {
-      dict set groups $class $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set groups $class $group $mean
+      dict set means_now $group $mean
       dict lappend spans $class {*}$values
     }
   }
+
+  dict for {group mean} $means_now {
+    if {[dict exists $previous_means $group] && $mean - [dict get $previous_means $group] > $jump_limit} {
+      puts [format "Balance round %d: %s arrives %.3f ns later than in the last round" $round $group \
+        [expr {$mean - [dict get $previous_means $group]}]]
+    }
+  }
+  set previous_means $means_now
+
   set early {}
   dict for {class means} $groups {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -514,7 +536,7 @@ if {[dict size $early]} {
 # hold time that the macro inputs ask for.
 set macro_lead 0.25
 set register_sinks [concat {*}[dict values $group_sinks]]
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -global_routing
   set means {}
   dict for {class values} [edge_latencies $register_sinks slow] {
