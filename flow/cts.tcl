@@ -429,15 +429,18 @@ global_route -congestion_iterations 30
 set balance_window 0.15
 set balance_cell sg13g2_buf_4
 
-# A balance buffer can make its group much later than one buffer's delay.
-# On build J0 the buffer in front of the BIST engine's first group moved
-# that group from early to 0.5 ns behind every other group, and that
-# stayed so with the buffer taken back. The other groups then need about
-# four more rounds to catch up, and eight rounds left 29 of them early,
-# and the SRAM groups then need more rounds as well. A group that jumps by
-# more than jump_limit is reported.
+# After a balance buffer, the estimate of a rerouted clock net can be far
+# off. On build J0 the BIST engine's first group, 350 um from its clock
+# gate, read 0.713 ns later after one buffer, 0.5 ns behind every other
+# group, and the rounds that followed delayed the others to it. On build
+# J2's routed wires that group was the earliest of core_clk, 0.614 ns
+# ahead of the latest register. A group whose estimate jumps by more than
+# jump_limit in a round is therefore taken at its last estimate plus one
+# buffer from then on, and is balanced no further.
 set jump_limit 0.3
+set buffer_delay 0.13
 set previous_means {}
+set pinned {}
 for {set round 0} {$round < 14} {incr round} {
   estimate_parasitics -global_routing
   set spans {}
@@ -446,16 +449,18 @@ for {set round 0} {$round < 14} {incr round} {
   dict for {group pins} $group_sinks {
     dict for {class values} [edge_latencies $pins slow] {
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {![dict exists $pinned $group] && [dict exists $previous_means $group] &&
+          $mean - [dict get $previous_means $group] > $jump_limit} {
+        dict set pinned $group [expr {[dict get $previous_means $group] + $buffer_delay}]
+        puts [format "Balance round %d: %s reads %.3f ns later than in the last round, taken at %.3f ns" \
+          $round $group [expr {$mean - [dict get $previous_means $group]}] [dict get $pinned $group]]
+      }
+      if {[dict exists $pinned $group]} {
+        set mean [dict get $pinned $group]
+      }
       dict set groups $class $group $mean
       dict set means_now $group $mean
       dict lappend spans $class {*}$values
-    }
-  }
-
-  dict for {group mean} $means_now {
-    if {[dict exists $previous_means $group] && $mean - [dict get $previous_means $group] > $jump_limit} {
-      puts [format "Balance round %d: %s arrives %.3f ns later than in the last round" $round $group \
-        [expr {$mean - [dict get $previous_means $group]}]]
     }
   }
   set previous_means $means_now
@@ -465,7 +470,7 @@ for {set round 0} {$round < 14} {incr round} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set count 0
     dict for {group mean} $means {
-      if {$mean < $latest - $balance_window} {
+      if {$mean < $latest - $balance_window && ![dict exists $pinned $group]} {
         dict set early $group 1
         incr count
       }
