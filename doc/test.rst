@@ -63,8 +63,8 @@ four shift cycles.
 Scan
 ----
 
-The core and line domains hold 3,058 scan flops (sg13g2_sdfrbpq) in eight
-chains, 383 flops long in chains 0 and 1 and 382 in the others. The spare
+The core and line domains hold 3,054 scan flops (sg13g2_sdfrbpq) in eight
+chains, 381 flops long in chains 6 and 7 and 382 in the others. The spare
 flops on core_clk and line_clk (specification, Spare cells) are among them. A
 spare scan flop has D tied low and captures 0. The TAP, its test-mode register
 and the boundary register stay out of the chains, as do the spare flops on
@@ -74,7 +74,7 @@ flops first, so chain 0 holds only line-clock flops, chain 1 passes from the
 line clock to the core clock through the only lockup latch, and chains 2 to 7
 hold core-clock flops.
 
-.. list-table:: Chains of the final netlist of build I4 (closure record of the RTL, constraint and check repairs)
+.. list-table:: Chains of the final netlist of build J3 (closure record of the host entry in a drain)
    :header-rows: 1
 
    * - chain
@@ -86,15 +86,15 @@ hold core-clock flops.
    * - 0
      - ``line_data_i[0]``
      - ``cell_data_o[0]``
-     - 383
+     - 382
      - line_clk
      - none
    * - 1
      - ``line_data_i[1]``
      - ``cell_data_o[1]``
-     - 383
-     - line_clk (273), then core_clk (110)
-     - ``scan_lockup_1_0`` after flop 273
+     - 382
+     - line_clk (272), then core_clk (110)
+     - ``scan_lockup_1_0`` after flop 272
    * - 2
      - ``line_data_i[2]``
      - ``cell_data_o[2]``
@@ -122,18 +122,19 @@ hold core-clock flops.
    * - 6
      - ``line_data_i[6]``
      - ``cell_data_o[6]``
-     - 382
+     - 381
      - core_clk
      - none
    * - 7
      - ``line_data_i[7]``
      - ``cell_data_o[7]``
-     - 382
+     - 381
      - core_clk
      - none
 
-Release 1.0.1 (run D) had 3,016 flops in eight chains of 377, and release
-1.1's build G chains of 382 and 381.
+Release 1.0.1 (run D) had 3,016 flops in eight chains of 377, release 1.1's
+build G chains of 382 and 381, and build I4 3,058 flops in chains of 383 and
+382.
 
 The chain lengths change whenever the chains are stitched again, so a tester
 must be set up from the chain description of the release that it tests, never
@@ -248,9 +249,9 @@ is unloaded, and one capture cycle.
      - 382
      - 19.15 us
    * - head of main
-     - the final netlist of build I4
-     - 383
-     - 19.2 us
+     - the final netlist of build J3
+     - 382
+     - 19.15 us
 
 Flops without a reset hold unknown values until the first load. The SRAM
 macros are not in the chains, but the registers at their pins are, so a
@@ -263,7 +264,8 @@ functional use, since scan leaves the functional state arbitrary.
 netlist in Icarus with the waveform above and checks each chain's length and
 contents; it passes on the final netlists of runs C and D (818 cycles), on
 the netlist of spare-cell trial S's repaired global route (828 cycles) and on
-the final netlists of builds I, I2 and I4 (830 cycles). Capture is timed by
+the final netlists of builds I, I2 and I4 (830 cycles) and of builds J2 and
+J3 (828 cycles). Capture is timed by
 sign-off in its capture mode but not simulated.
 
 BIST programming notes
@@ -357,7 +359,7 @@ Mutants
 -------
 
 Sign-off's mutant check changes one statement of the RTL at a time and runs
-the main testbench on each change. On build J it caught 27 of 30
+the main testbench on each change. On build J3 it caught 27 of 30
 mutants of its draw (90%, 85% needed) and 19 of 20 of its control draw (95%,
 70% needed). None of the four survivors can be told apart at the pins within
 what the interface specification states:

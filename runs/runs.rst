@@ -358,3 +358,63 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - main decks pass (1,605 s); LVS 25 of 25
      - 443,646 with 9,163 of spares
      - :doc:`closure_repairs`
+   * - build J0, make signoff on a clean checkout
+     - 2a43e32
+     - GDS and sign-off: SIGNOFF FAIL on crossings (stale chain tails) and slack (hold -0.073 ns in shift and capture at fast); make views and the skew check fail
+     - +0.326 / +3.874 (flow, after the repair stage)
+     - 0
+     - -0.073 at the fast corner in shift and capture (sign-off); 423 hold buffers, 1.57%
+     - 0
+     - main decks pass (1,855 s); LVS 25 of 25
+     - 441,048
+     - :doc:`drain_repair`
+   * - J0b, the repair stage of ef705ab rerun on J0's routed database
+     - ef705ab
+     - repair stage and final database; sign-off slack and electrical only
+     - +0.328 (sign-off)
+     - 0
+     - +0.027 at the fast corner (sign-off)
+     - 0
+     - not run
+     - not measured
+     - :doc:`drain_repair`
+   * - J0c, tree-stage trials on J0's placement
+     - 2a43e32 with trial scripts, then 8a74f8f's tree stage
+     - clock tree: balance rounds read on global routes
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not run
+     - not measured
+     - :doc:`drain_repair`
+   * - build J, make signoff on a clean checkout
+     - ef705ab
+     - GDS, views, sign-off: SIGNOFF PASS (29 passed); the own skew check fails (core_clk 0.688 ns at slow)
+     - +0.328 / +3.821 (sign-off core_clk, flow line_clk)
+     - 0
+     - +0.027 at the fast corner (sign-off); 424 hold buffers, 1.58%
+     - 0
+     - main decks pass (1,698 s); LVS 25 of 25
+     - 441,048
+     - :doc:`drain_repair`
+   * - build J2, make signoff on a clean checkout
+     - 8a74f8f
+     - GDS, views, sign-off: SIGNOFF PASS (29 passed); the own skew check fails (core_clk 0.614 ns at slow)
+     - +0.380 / +4.757 (sign-off core_clk, flow line_clk)
+     - 0
+     - +0.015 at the fast corner (sign-off); 454 hold buffers, 1.69%
+     - 0
+     - main decks pass (1,740 s); LVS 25 of 25
+     - 441,685
+     - :doc:`drain_repair`
+   * - build J3, make signoff on a clean checkout
+     - 11e6142
+     - GDS, views, sign-off with --record: SIGNOFF PASS; own checks pass, exit status 0
+     - +0.491 (sign-off core_clk)
+     - 0
+     - +0.029 at the fast corner (sign-off); 431 hold buffers, 1.60%
+     - 0
+     - main decks pass (1,756 s); LVS 25 of 25
+     - 441,621 with 8,201 of spares
+     - :doc:`drain_repair`

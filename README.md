@@ -10,37 +10,38 @@ over SPI. The die has 96 pads and 11 SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed and filled layout of build I4 (runs/closure_repairs.rst):
+The picture is the routed and filled layout of build J3 (runs/drain_repair.rst):
 pad ring and seal ring, the six macro rows with the four hash ways together
 facing the header logic, the 260 um gap down the middle, and the keep-out at
 the north-east core corner.
 
-The head of main is **signed off** by build I4: one uninterrupted `make
-signoff` on a clean checkout of 7c081fc with `build/` empty, which ran the flow
+The head of main is **signed off** by build J3: one uninterrupted `make
+signoff` on a clean checkout of 11e6142 with `build/` empty, which ran the flow
 to a filled GDS, built the hand-off views, gave SIGNOFF PASS with `--record`
 (runs/signoff.csv) and passed every own check, exit status 0. Sign-off runs
 the kit's main design-rule decks and leaves the six extra decks out, as a
-design of over 10,000 cells does. `signoff run signoff/crossbill_upc.toml
---release` on I4's database gives SIGNOFF PASS too (30 checks). `make
-drc-extra` has not run on I4. The
-layout needs no metal ECO, so the tree holds no ECO script or patch. Commits
-after 7c081fc change documents, run records and the pending list only. The
-known weaknesses at the end of this section stay open.
+design of over 10,000 cells does. `signoff run --release` and `make drc-extra` have not run on
+J3. The layout needs no metal ECO, so the tree holds no ECO script or patch.
+Commits after 11e6142 change documents and run records only.
 
-I4 carries the repairs recorded in
-[runs/closure_repairs.rst](runs/closure_repairs.rst). RTL freeze was declared at
-commit 470a2d6, and the outline below was derived from that RTL's synthesis. A
-later RTL change needs a reason from a report, a review or a failing test.
-Since the freeze the RTL has changed once, for three faults that a bench run
-shows before the change and not after it: the entry arbiter let host and
-sweep entries delay a cell drained behind a full verdict queue past the
-15-cycle bound (run `backlog`), an access to an unbuilt way's address set
-REFUSED (run `host`), and `rst_n_i` changed the SRAM controls mid-cycle (run
-`reset_core`, with the SRAM wrappers' pin-timing assertion). The 3-way hash
-rows could not hold plain sets of 1,024 connections (`model/hash_fit_check.py`
-in `make model-check`). The scan modes now time hold into the synchronizer
-first stages and time `scan_en_i` in capture (`make scan-timing`), and the skew
-check counts the SRAM clock pins.
+J3 carries the repairs recorded in
+[runs/drain_repair.rst](runs/drain_repair.rst) and, before them,
+[runs/closure_repairs.rst](runs/closure_repairs.rst). RTL freeze was declared
+at commit 470a2d6, and the outline below was derived from that RTL's
+synthesis. A later RTL change needs a reason from a report, a review or a
+failing test. Since the freeze the RTL has changed twice, each time for faults
+that a bench run shows before the change and not after it. The first change
+mended three: the entry arbiter let host and sweep entries delay a cell
+drained behind a full verdict queue past the 15-cycle bound (run `backlog`),
+an access to an unbuilt way's address set REFUSED (run `host`), and `rst_n_i`
+changed the SRAM controls mid-cycle (run `reset_core`, with the SRAM wrappers'
+pin-timing assertion). The second (bd90776) gives a waiting host entry a slot
+in every drain, where a backlog of discarded cells took every slot and a
+counter read returned zeros (run `backlog`). The 3-way hash rows could not
+hold plain sets of 1,024 connections (`model/hash_fit_check.py` in `make
+model-check`). The scan modes time hold into the synchronizer first stages
+and time `scan_en_i` in capture (`make scan-timing`), and the skew check
+counts the SRAM clock pins.
 
 Release 1.0.1 (run D, 353f934) is the last release with a release record
 ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)), and release 1.0 (run C,
@@ -70,44 +71,44 @@ Known weaknesses, none of them measured by sign-off:
 
 ## Targets and results
 
-Figures are from build I4 ([runs/closure_repairs.rst](runs/closure_repairs.rst)):
-`make signoff` at 7c081fc from a clean checkout, with sign-off one corner at a
+Figures are from build J3 ([runs/drain_repair.rst](runs/drain_repair.rst)):
+`make signoff` at 11e6142 from a clean checkout, with sign-off one corner at a
 time on extracted parasitics, 5% derates and the specification's
 uncertainties. Sign-off ran with `--record`; its figures are in
 runs/signoff.csv.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) | setup WNS +0.353 ns at the slow corner in func, bist and jtag, on way 0's tag compare into hit_q | sign-off slack |
+| core clock | 103.68 MHz (9.645 ns) | setup WNS +0.491 ns at the slow corner in func, bist and jtag, on way 2's tag compare into hit_q | sign-off slack |
 | line clock | 77.76 MHz (12.860 ns) | setup and hold met in every mode and corner | sign-off slack |
 | cell bus | 6.4 ns before cell_clk_o | setup and hold met in every mode and corner (+0.830 ns output setup at slow, +0.662 ns output hold at fast) | sign-off slack |
-| hold | met at every corner and mode, scan capture included | +0.051 ns worst (fast corner, shift and capture, `host_word[31]` into way 2's `A_DIN[31]`); hold into the synchronizer first stages is timed in shift and capture (`make scan-timing`: 37 of 42 first stages reached from core_clk or line_clk, none without a hold check) | sign-off slack; make scan-timing |
-| hold buffers | under 8% of cell area | 1.36% (367 cells, 6,022 um2) | make check-physical |
-| skew | 0.6 ns within a domain, per active edge | over every register and SRAM clock pin: core_clk 0.363 (0.214 over the registers alone), line_clk 0.239, tck 0.532 rising / 0.162 falling ns at the slow corner; 0.172, 0.117, 0.224 / 0.073 at the fast corner | make check-physical |
-| supply current | LEF current-density limits | IR drop 0.49% on VDD (5.28 mV), 0.44% on VSS; current density at most 24% of the limits on VDD and 19% on VSS | sign-off ir, make check-physical |
-| power | BIST heaviest, 1.25 factor | BIST 49.85 mW of core power against 31.83 mW for back-to-back cells and 18.57 mW for simulated scan shift, at the slow corner; sign-off judges the drop at 63.32 mW of core power (1.25 times is 62.31), 74.45 mW with the pads | make load-comparison; sign-off power |
+| hold | met at every corner and mode, scan capture included | +0.029 ns worst (fast corner, shift and capture, `write_sustained[26]` into the sustained-state SRAM's `A_DIN[26]`); hold into the synchronizer first stages is timed in shift and capture (`make scan-timing`) | sign-off slack; make scan-timing |
+| hold buffers | under 8% of cell area | 1.60% (431 cells, 7,067 um2) | make check-physical |
+| skew | 0.6 ns within a domain, per active edge | over every register and SRAM clock pin: core_clk 0.508 (0.427 over the registers alone), line_clk 0.502, tck 0.387 rising / 0.131 falling ns at the slow corner; 0.317, 0.265, 0.173 / 0.064 at the fast corner | make check-physical |
+| supply current | LEF current-density limits | IR drop 0.45% on VDD (4.83 mV); current density at most 22% of the limits on VDD and 23% on VSS | sign-off ir, make check-physical |
+| power | BIST heaviest, 1.25 factor | BIST 49.38 mW of core power, the heaviest load at the slow corner; sign-off judges the drop at 62.88 mW of core power (1.25 times is 61.72), 74.00 mW with the pads | make load-comparison; sign-off power |
 | slew, capacitance | Liberty limits in every mode | no pin over in any mode or corner (46 of 46 items; the 36 pad pins facing the 5 pF board load are judged against their delay tables); the scan-enable tree is judged in capture | sign-off electrical |
-| clock slew | 150 ps at the typical corner | 69.0 ps at most | sign-off clocks |
+| clock slew | 150 ps at the typical corner | 56.8 ps at most | sign-off clocks |
 | throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
 | head to verdict | at most 15 core cycles | the arbiter's assertion holds in all 12 bench runs, the `backlog` run across the end of two initialization passes among them (for the cells it counts, see the known weaknesses) | sign-off bench |
 | gate-level bench | every run on both netlists | all 24 items pass on the synthesized and final netlists | sign-off gatesim |
 | equivalence | netlists and RTL | proved with scan held off (3,207 of 3,207 registers) | sign-off equiv |
-| size | at most 40,000 cells (about 20,000 planned) | 17,294 cells in the final netlist, buffers and ties aside, 19,248 from synthesis; 54.4% utilization | sign-off size |
+| size | at most 40,000 cells (about 20,000 planned) | 17,243 cells in the final netlist, buffers and ties aside, 19,182 from synthesis; 54.4% utilization | sign-off size |
 | die | square, 52% start or pad ring | 2,880 um square, 8,294,400 um2; core 2,169.6 by 2,165.94 um | floorplan, goals |
 | keep-out | 300 um at the north-east core corner | clear | floorplan check in CI |
 | pads | 80 signal, 16 supply, 24 a side | 96, on their sides | floorplan check in CI |
-| scan | eight chains, balanced, lockup latches | 3,058 flops in chains of 383 (chains 0 and 1) and 382, 1 lockup latch; all shift on the final netlist (830 cycles); every scan enable is scan_en_i AND test mode (scripts/scan_enable_check.py); scan_en_i is timed in capture to all 3,059 SCE pins | scripts/scan_shift_sim.sh; make scan-timing |
+| scan | eight chains, balanced, lockup latches | 3,054 flops in chains of 382 (chains 0 to 5) and 381, 1 lockup latch; all shift on the final netlist (828 cycles); every scan enable is scan_en_i AND test mode | scripts/scan_shift_sim.sh; make scan-timing |
 | BIST | whole run on the final netlist | 10,260 core cycles to DONE (995 TCK to the read), all 11 macros pass | scripts/bist_sim.sh |
 | four-state | controls known after reset | passes on the final netlist | scripts/fourstate_sim.sh |
 | coverage | 90% lines and branches | 98.98% lines, 95.87% branches | sign-off coverage |
-| mutants | 85% caught | 27 of 30 (90%), control draw 19 of 20; survivors 4, 7, 29 and the control's 94 cannot be told apart at the pins (doc/test.rst, Mutants) | sign-off mutants |
-| global routing | no overflow | 0 overflow; core_clk +1.041 ns at the slow corner on global-route parasitics after repair, +0.052 ns routed before the repair stage | flow, route stage |
-| detailed routing | no violations, no opens | 0 router violations; sign-off routing passes (0 of 27,370 nets open, no signal wire on TopMetal1 or TopMetal2) | flow; sign-off routing |
+| mutants | 85% caught | 27 of 30 (90%), control draw 19 of 20; survivors 5, 8, 29 and the control's 94 cannot be told apart at the pins (doc/test.rst, Mutants) | sign-off mutants |
+| global routing | no overflow | 0 overflow | flow, route stage |
+| detailed routing | no violations, no opens | 0 router violations; sign-off routing passes (0 of 27,323 nets open) | flow; sign-off routing |
 | antennas, grid, placement, routing layers | clean; no signal wire on TopMetal1 or TopMetal2 | pass | sign-off |
-| DRC | clean, no waiver | main decks pass (1,605 s), 1,076 Pad.fR markers at the kit's bond pads noted and not counted; the extra decks have not run on I4 (on release 1.0.1's GDS, `make drc-extra` passed 863 rules in 15,055 s) | sign-off drc |
+| DRC | clean, no waiver | main decks pass (1,757 s), Pad.fR markers at the kit's bond pads not counted; the extra decks have not run on J3 | sign-off drc |
 | LVS | clean | passes, 25 of 25 items | sign-off lvs |
 
-Open items stand in [signoff/pending](signoff/pending). Run records are in
+The pending list is empty, so signoff/pending is absent. Run records are in
 [runs/](runs/runs.rst).
 
 ## Layout of the repository
@@ -120,7 +121,7 @@ Open items stand in [signoff/pending](signoff/pending). Run records are in
 | tests/cases/ | generated stimulus and expected results |
 | constraints/ | one SDC per mode: func, shift, capture, bist, jtag |
 | flow/ | synthesis settings and the Tcl stages of the physical flow |
-| signoff/ | sign-off configuration, the specification's limits, the pending list |
+| signoff/ | sign-off configuration, the specification's limits, and the pending list when an item is open |
 | doc/ | specification, interface, integration notes, design review, test, power notes, hash rows, BSDL |
 | runs/ | table of runs, run records and layout pictures |
 
@@ -186,14 +187,9 @@ the spares.
 
 ![spare groups](runs/spares.png)
 
-The picture is build I4's final layout with the spare groups in red, fill
-and wires hidden (runs/closure_repairs.rst). On I4 the spares are 726 cells
-and 9,163 um2, 2.11% of the design's 434,483 um2 of standard cells;
-utilization is 54.22% without them and 54.42% with them. None is in use. The
-plan puts every cell within 350 um of a spare of every kind, and on I4 41
-cells lie farther from a spare of some kind. Eight of them are synthesized
-cells moved by legalization and repair, the farthest a boundary register flop
-477 um from a spare flop on tck. The others were added after the spares stage
-(clock trunk and balance buffers, cell bus delay cells, hold and repair
-buffers, antenna diodes), the farthest the TCK feed driver beside its pad,
-550 um from a spare gate.
+The picture is build J3's final layout with the spare groups in red, fill
+and wires hidden (runs/drain_repair.rst). On J3 the spares are 656 cells
+and 8,201 um2, 1.89% of the design's 433,420 um2 of standard cells. None is
+in use. The plan puts every cell within 350 um of a spare of every kind, and
+on J3 25 cells lie farther from a spare of some kind
+(`build/flow/reports/spares_final.rpt` lists them).
