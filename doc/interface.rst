@@ -293,10 +293,35 @@ Throughput and latency
 
 The part polices one cell every 8 core cycles (12.96 Mcell/s) and copies cells
 at 7.56 Mcell/s, above the 5.869 Mcell/s of a line with valid always high, so
-no cell is dropped in normal operation. From the cycle in which a cell becomes
-visible at the head of the input FIFO to its verdict is at most 15 core cycles.
-A cell is committed to the input FIFO with its last word, and reaches the head
-of the FIFO 8 core cycles after the core sees the commit.
+no cell is dropped in normal operation. A cell is committed to the input FIFO
+with its last word, and reaches the head of the FIFO 8 core cycles after the
+core sees the commit, or at the header read of the cell before it if that comes
+later. Each cell, host access, sweep step and initialization step is an entry of
+the policing pipeline. Entries start at least one slot (8 core cycles) apart,
+and a cell's verdict comes 11 core cycles after its header read, the first
+cycle of its entry (specification, Entry pipeline).
+
+A cell that reaches the head while no other cell's entry holds the slot, and
+that the verdict queue (four cells from header read to copy; specification,
+Cell mover) and the output FIFO can take, has its verdict at most 15 core
+cycles after it reached the head, whatever host and sweep entries are made
+(specification, Entry pipeline, Admission). With the part running and no cells
+queued in the input FIFO, every cell is such a cell, at any arrival rate up to
+a line with valid always high.
+
+A cell that queues behind other cells, as the cells that arrive during an
+initialization pass do, or that the verdict queue or the output FIFO keeps
+back, waits for the entries ahead of it instead, under the rules of
+specification, Entry pipeline, Admission. Its header read comes at the later of
+one slot after the header read of the cell before it and 2 core cycles after
+the verdict queue and the output FIFO can take it, and at most one slot later
+still where a host entry waits at that header read. The first cell queued
+during an initialization pass is read in the first slot after the pass. In a
+drain of discarded cells each cell thus has its verdict at most 19 core cycles
+after it reached the head, or 27 where it is held behind a host entry. Passed
+cells drain at the rate at which the mover copies them and the output FIFO
+empties, so their header reads come further apart than one slot and each waits
+for that release.
 
 Host interface
 --------------

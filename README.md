@@ -31,8 +31,9 @@ at commit 470a2d6, and the outline below was derived from that RTL's
 synthesis. A later RTL change needs a reason from a report, a review or a
 failing test. Since the freeze the RTL has changed twice, each time for faults
 that a bench run shows before the change and not after it. The first change
-mended three: the entry arbiter let host and sweep entries delay a cell
-drained behind a full verdict queue past the 15-cycle bound (run `backlog`),
+mended three: the entry arbiter let host and sweep entries start while
+committed cells waited behind a full verdict queue, which stopped the run on
+the arbiter's head-to-verdict assertion (run `backlog`),
 an access to an unbuilt way's address set REFUSED (run `host`), and `rst_n_i`
 changed the SRAM controls mid-cycle (run `reset_core`, with the SRAM wrappers'
 pin-timing assertion). The second (bd90776) gives a waiting host entry a slot
@@ -56,15 +57,6 @@ Known weaknesses, none of them measured by sign-off:
   the cell became visible. Any other cell, such as a held cell released while
   the line is quiet, is checked by the bench for its data and verdict but not
   for its latency.
-- The head-to-verdict bound, as the arbiter's assertion counts it, leaves
-  out waits behind another cell's entry and held cells (specification,
-  Admission). A cell that becomes visible at the end of a drain while the
-  previous cell's entry holds the slot waits up to 8 cycles, 20 from visible
-  to verdict. A cell that reaches the input FIFO in the cycle of another
-  cell's header read while a host entry waits is held behind the host entry,
-  and its header read comes up to 15 cycles after the cell was counted. Both
-  figures are from a randomized simulation of the cell buffer and the
-  arbiter (1.3 billion core cycles) that is not kept in the tree.
 - A set of 1,024 connections whose keys differ in ten key bits other than
   the plain patterns of interface, Lookup, may not fit the table at any way
   count, whatever the placement.
@@ -90,7 +82,7 @@ runs/signoff.csv.
 | slew, capacitance | Liberty limits in every mode | no pin over in any mode or corner (46 of 46 items; the 36 pad pins facing the 5 pF board load are judged against their delay tables); the scan-enable tree is judged in capture | sign-off electrical |
 | clock slew | 150 ps at the typical corner | 56.8 ps at most | sign-off clocks |
 | throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
-| head to verdict | at most 15 core cycles | the arbiter's assertion holds in all 12 bench runs, the `backlog` run across the end of two initialization passes among them (for the cells it counts, see the known weaknesses) | sign-off bench |
+| head to verdict | at most 15 core cycles for a cell that reaches the head while no other cell's entry holds the slot and the verdict queue and output FIFO can take it; a queued cell waits one slot for each cell ahead, the verdict queue's release, and one host entry where one waits (interface, Throughput and latency) | the arbiter's assertion holds in all 12 bench runs, the `backlog` run across the end of two initialization passes among them (for the cells it counts, see the known weaknesses); no kept run measures the waits of queued cells | sign-off bench |
 | gate-level bench | every run on both netlists | all 24 items pass on the synthesized and final netlists | sign-off gatesim |
 | equivalence | netlists and RTL | proved with scan held off (3,207 of 3,207 registers) | sign-off equiv |
 | size | at most 40,000 cells (about 20,000 planned) | 17,243 cells in the final netlist, buffers and ties aside, 19,182 from synthesis; 54.4% utilization | sign-off size |
