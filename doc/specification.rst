@@ -104,9 +104,9 @@ at the head of the FIFO.
 The 8 cycles are what a host or sweep entry needs to get out of the way: the
 arbiter admits such an entry only when commit soon has been low for three
 cycles, so one that started just before the announcement has ended when the
-cell is counted. We announce on the core clock alone, after the commit, so a
-line that stops in the middle of a cell or between cells cannot leave the flag
-hanging and block the host or the sweep.
+cell is counted. The announcement is made on the core clock alone, after the
+commit, so a line that stops in the middle of a cell or between cells cannot
+leave the flag hanging and block the host or the sweep.
 
 Entry pipeline
 --------------
@@ -705,10 +705,10 @@ place, such as a wrong compare term or a missing qualifier, and that sets the
 number of groups. Groups are placed where the logic is: the cell area is
 counted in 30 um bins, and k-means weighted by that area places the groups, so
 that each serves about the same cell area and they stand closer together where
-the logic is dense. We place groups for 1.5% of the standard-cell area at
+the logic is dense. Groups for 1.5% of the standard-cell area are placed at
 global placement in this way, 23 groups on trial S. Half of the placed cells
 then have a group within 123 um and 90% within 200 um, and a cell has a median
-of four groups (60 gates) within 500 um, which holds the largest fix we expect.
+of four groups (60 gates) within 500 um, which holds the largest fix expected.
 Sparse logic along the die's edges, the boundary register and the pad-side
 registers, is then still far from a group, so further groups go to the
 farthest cell until every placed cell has a group within 350 um, measured from

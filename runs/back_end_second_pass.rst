@@ -11,8 +11,8 @@ Way decoders
 ------------
 
 Each way's result registers (hit, connection, corrected, uncorrectable) are fed
-by the SEC-DED decoder and tag compare from the registered macro word. We first
-put each way's registers and their combinational fan-in into a fence in the
+by the SEC-DED decoder and tag compare from the registered macro word. The first
+trial put each way's registers and their combinational fan-in into a fence in the
 half of the channel that the macro's pins face. The global placer diverged on
 every attempt::
 
@@ -90,7 +90,7 @@ Clock tree settings
 -------------------
 
 The register clocks spread by 0.72 ns (core_clk) and 1.01 ns (line_clk) at the
-slow corner after the tree. We tried the tree builder's options on the first
+slow corner after the tree. The tree builder's options were tried on the first
 pass's scan database, each row the spread of the register clock arrivals at the
 slow corner in ns:
 

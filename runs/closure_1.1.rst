@@ -65,8 +65,8 @@ Build F and the repair stage
 F was ``make signoff`` on a clean checkout of 1978dca. Its routed database is
 E's, since no stage before the repair stage reads the SPEF files. The repair
 stage's first round then reported one fast slew miss on a core pin, the
-policer's passed counter ``A_ADDR[8]``, 0.39 ns against 0.38. We stopped F
-there and ran the repair stage alone on E's routed database, at 4 threads, to
+policer's passed counter ``A_ADDR[8]``, 0.39 ns against 0.38. F was stopped
+there and the repair stage run alone on E's routed database, at 4 threads, to
 see whether the next rounds clear it.
 
 .. list-table:: Repair stage on E's routed database, fast corner misses on core pins

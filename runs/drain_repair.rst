@@ -2,9 +2,9 @@ Closure of the host entry in a drain of discarded cells
 ========================================================
 
 A host read issued while a backlog of discarded cells drained got its entry
-too late and returned zeros. We mended the cause in the entry arbiter and the
-cell mover, added a bench check that fails before the mend and passes after
-it, and laid the design out again from a clean checkout. That first layout
+too late and returned zeros. The cause is mended in the entry arbiter and the
+cell mover, a bench check fails before the mend and passes after it, and the
+design was laid out again from a clean checkout. That first layout
 (build J0) found four faults of the flow and its checks, which were mended
 before the layout that signs off (build J3). The commits named here carry
 the full story of each change.
@@ -146,9 +146,9 @@ at round 4::
 The buffer of round 3 stood in front of the driver of
 ``u_core_u_bist_engine_clk_group0``, 19 registers 350 um from the BIST
 engine's clock gate. Taken back in a trial, it left the group as late, so the
-jump came with the rerouted clock net and not with the buffer. We first took
-the jump as real and let the other groups catch up: with 8a74f8f on J0's
-placement (J0c) the balance ends with none early::
+jump came with the rerouted clock net and not with the buffer. 8a74f8f first
+took the jump as real and let the other groups catch up: on J0's placement
+(J0c) its balance ends with none early::
 
     Balance round 9 core_clk rise  41 groups, sinks 3.196 to 3.355 ns at slow, 0 groups early
     Macro round 9: 0 of 8 SRAM groups more than 0.25 ns early
@@ -178,11 +178,45 @@ buffer (0.13 ns) and balances it no further. On J3 the balance reads::
     Macro round 6: 0 of 8 SRAM groups more than 0.25 ns early
 
 The other two groups of the BIST engine moved by less than the limit and
-were balanced as before. We did not find why the estimate of the engine's
-clock net jumps, and a group that jumps by less than 0.3 ns is still taken
-at its estimate.
+were balanced as before. A group that jumps by less than 0.3 ns is still
+taken at its estimate.
 
-Build J2
+The cause of the jump
+---------------------
+
+J3's tree stage was rerun from its scan-stitched database with one change,
+a print in each balance round of the clock arrival at
+``u_core.u_bist.fail_result[0]`` and of the wire capacitance of the engine's
+clock nets (a probe, not kept in the tree). It reproduces the flow's rounds,
+the 0.713 ns report of round 4 included, and shows where the jump comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - arrival at the register, slow
+     - wire of ``u_core_u_bist_engine_clk_trunk``
+   * - 0 to 3
+     - 2.409, 2.555, 2.684, 2.813 ns
+     - 0.094 pF
+   * - 4 to 6
+     - 3.562 ns
+     - 0.342 pF
+
+The trunk net has its driver at x = 1,773 um and loads at 1,422 and
+2,154 um. Round 3's buffer replaced one of its loads, and the incremental
+global route that reconnected the net gave it more than three times its
+wire. A fresh global route of J3's tree-stage database (``4_cts.odb``), in
+a session of its own, gives the same net 0.089 pF and the register an
+arrival of 3.000 ns, and one more buffer in front of the group with an
+incremental route then adds 0.133 ns. The jump is a detour of that net in
+the incremental global route, which the route stage's own global route does
+not repeat. A variant of the probe that routes afresh after every round gave
+the trunk net 0.086 to 0.127 pF, but moved nine groups by over 0.3 ns in
+round 5, so a fresh route each round is no steadier, and the tree stage
+keeps the incremental route and the guard.
+
+Build J3
 --------
 
 J3 is ``make signoff`` on a clean checkout of 11e6142 with ``build/``

@@ -2,7 +2,7 @@ Spare cells trial
 =================
 
 Release 1.1 adds groups of spare cells after global placement (specification,
-Spare cells). We judged the stage on a trial to global route, against a
+Spare cells). The stage was judged on a trial to global route, against a
 control from the same global placement with the stage switched off. The RTL is
 unchanged since the freeze. The runs, at 4 threads throughout:
 

@@ -13,7 +13,7 @@ Yosys with the slang front end and ABC_AREA gave 19,082 standard cells, 1,857
 of them buffers, and 3,202 flops. That is well below the plan's first estimate of 30,000, which the specification's size section has since corrected to about 20,000.
 Every HASH_WAYS setting is far off: the entry pipeline alone has 6,508, 7,376
 and 8,267 cells at 3, 4 and 5 ways, so each way adds about 880 cells, and 6
-ways would give about 20,800. We keep 4 ways, because it is the only setting
+ways would give about 20,800. The design keeps 4 ways, because it is the only setting
 that gives the eleven macros of the statement of work, and the difference is
 small against the gap.
 
