@@ -237,13 +237,24 @@ but higher than on I4. Hold buffers are 431 (1.60%), standard cells 441,621
 um2, the static drop 0.45% of VDD, and sign-off judges it at 62.88 mW of
 core power against 1.25 times 49.38 mW of BIST.
 
+The release bars on J3
+----------------------
+
+``signoff run signoff/crossbill_upc.toml --release -j 4`` on J3's database,
+in its own output folder, gives::
+
+    PASS  drc          3 of 3 items passed, 2074 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS crossbill_upc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.491 ns and hold +0.029 ns as in the ``--record`` run, whose
+runs/signoff.csv its record check reads.
+
 What was not run
 ----------------
 
-``signoff run signoff/crossbill_upc.toml --release`` has not run on J3's
-database, and ``make drc-extra`` (the kit's extra rule decks, over three
-hours) has not run on its GDS. The randomized simulation of the cell buffer
-and the arbiter, and the sweep of the backlog run's read and write times,
-ran once each and are not kept in the tree. The cause of the jump in the
-estimate of the BIST engine's clock net was not found. Builds J0, J and J2
-are superseded by J3.
+``make drc-extra`` (the kit's extra rule decks, over three hours) has not
+run on J3's GDS. The randomized simulation of the cell buffer and the
+arbiter, and the sweep of the backlog run's read and write times, ran once
+each and are not kept in the tree, and so is the probe of the tree stage.
+Builds J0, J and J2 are superseded by J3.

@@ -418,3 +418,13 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - main decks pass (1,756 s); LVS 25 of 25
      - 441,621 with 8,201 of spares
      - :doc:`drain_repair`
+   * - J3 release bars, signoff --release on J3's database
+     - 11e6142
+     - the release bars, every check: SIGNOFF PASS (30 passed)
+     - +0.491 (sign-off)
+     - 0
+     - +0.029 at the fast corner
+     - 0
+     - main decks pass (2,074 s); extra decks left out above 10,000 cells; LVS 25 of 25
+     - 441,621
+     - :doc:`drain_repair`

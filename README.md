@@ -20,8 +20,9 @@ signoff` on a clean checkout of 11e6142 with `build/` empty, which ran the flow
 to a filled GDS, built the hand-off views, gave SIGNOFF PASS with `--record`
 (runs/signoff.csv) and passed every own check, exit status 0. Sign-off runs
 the kit's main design-rule decks and leaves the six extra decks out, as a
-design of over 10,000 cells does. `signoff run --release` and `make drc-extra` have not run on
-J3. The layout needs no metal ECO, so the tree holds no ECO script or patch.
+design of over 10,000 cells does. `signoff run --release` on J3's database
+gives SIGNOFF PASS (30 passed, runs/drain_repair.rst); `make drc-extra` has
+not run on J3. The layout needs no metal ECO, so the tree holds no ECO script or patch.
 Commits after 11e6142 change documents and run records only.
 
 J3 carries the repairs recorded in
@@ -148,6 +149,7 @@ floorplan check and the scan-mode timing check on the stitched database.
 | `make spares-report` | spare cells on the final database: count, area, use, FIRM and dont-touch state, reach, and a picture with the groups marked |
 | `make exception-classes` | endpoints under each timing exception by class and mode, against sign-off's count |
 | `make drc-extra` | the kit's extra rule decks, which sign-off leaves out as a release does, run to the end on the same files (over three hours) |
+| `make antenna-strict` | the kit's antenna deck made stricter at run time (only a diode protects a net), on the final GDS with the SRAMs' insides; lists markers in build/antenna_strict/markers.tsv and judges nothing (about 30 minutes) |
 | `scripts/release_record.py manifest release out --drc label=report.json` | the release record: views, checksums, the steps that built them and the rule decks run on each GDS |
 
 Tools: the machine's `signoff` command, which is the project's sign-off (only
