@@ -139,6 +139,13 @@ drc-extra:
 	$(PYTHON) scripts/gds_digest.py $(FINAL_GDS) > $(DRC_EXTRA_OUT).gds.digest
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -j 3 --out $(DRC_EXTRA_OUT)
 
+# A stricter antenna deck on the final GDS, whose markers sign-off and the
+# kit's deck do not give; a report, not a check
+ANTENNA_STRICT_OUT ?= build/antenna_strict
+.PHONY: antenna-strict
+antenna-strict:
+	bash scripts/antenna_strict.sh $(FINAL_GDS) $(ANTENNA_STRICT_OUT)
+
 # Endpoints under each timing exception by class and mode, against the
 # count of sign-off's exceptions check
 EXCEPTION_ODB ?= $(FINAL_ODB)

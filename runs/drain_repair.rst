@@ -250,6 +250,37 @@ in its own output folder, gives::
 with setup +0.491 ns and hold +0.029 ns as in the ``--record`` run, whose
 runs/signoff.csv its record check reads.
 
+A stricter antenna deck on J3
+-----------------------------
+
+``make antenna-strict`` runs the kit's antenna deck with its protection terms
+made stricter at run time, so that only a diode of over 0.16 um2 protects a
+net, on the whole GDS with the SRAMs' insides. On J3's GDS (sha256
+``769ebc26...``) it took 31 minutes and gave::
+
+    20 markers on 4 gate shapes; largest cumulative ratio 221.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate shapes at (um)
+     - inside
+     - nearest pins
+     - cumulative ratio (Ant.b, limit 200)
+   * - 1121.35, 2051.6 and 2053.7
+     - ``u_core.u_pipeline.u_policer.u_passed_counter`` SRAM
+     - ``A_DIN[21]``, ``A_BIST_DIN[21]``, 14 um
+     - 214.1
+   * - 992.66, 1327.4 and 1329.0
+     - ``u_core.u_pipeline.u_policer.u_peak_state`` SRAM
+     - ``A_ADDR[2]``, ``A_BIST_ADDR[2]`` and ``[3]``, 48 um
+     - 221.6
+
+Each gate is marked once for each metal from Metal3 up, because the ratio is
+cumulative. Sign-off's antenna check and the kit's own deck pass both, and
+which pin's net reaches each gate was not traced. No diode has been added;
+the README lists them among the known weaknesses.
+
 What was not run
 ----------------
 

@@ -428,3 +428,13 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - main decks pass (2,074 s); extra decks left out above 10,000 cells; LVS 25 of 25
      - 441,621
      - :doc:`drain_repair`
+   * - J3 stricter antenna deck, make antenna-strict on J3's GDS
+     - 11e6142 (GDS), with scripts/antenna_strict.sh
+     - a report, no verdict
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 20 markers on 4 gate shapes inside two SRAMs, cumulative ratios 214.1 and 221.6 against 200; sign-off antenna passes
+     - 441,621
+     - :doc:`drain_repair`

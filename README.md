@@ -58,6 +58,14 @@ Known weaknesses, none of them measured by sign-off:
   the cell became visible. Any other cell, such as a held cell released while
   the line is quiet, is checked by the bench for its data and verdict but not
   for its latency.
+- `make antenna-strict` on J3's GDS marks two gates inside SRAMs, which
+  sign-off reads as black boxes: one in the passed-counter SRAM, 14 um from
+  its nearest pins `A_DIN[21]` and `A_BIST_DIN[21]`, and one in the
+  peak-state SRAM, 48 um from `A_ADDR[2]`, `A_BIST_ADDR[2]` and
+  `A_BIST_ADDR[3]`, at cumulative metal ratios of 214.1 and 221.6 against the
+  rule's 200 (Ant.b). Sign-off's antenna check and the kit's own deck pass
+  them; no diode has been added for them, and which pin's net reaches each
+  gate was not traced.
 - A set of 1,024 connections whose keys differ in ten key bits other than
   the plain patterns of interface, Lookup, may not fit the table at any way
   count, whatever the placement.
