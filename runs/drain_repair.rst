@@ -265,21 +265,35 @@ net, on the whole GDS with the SRAMs' insides. On J3's GDS (sha256
 
    * - gate shapes at (um)
      - inside
-     - nearest pins
+     - pin and net, traced in the macro's GDS
      - cumulative ratio (Ant.b, limit 200)
+     - the flow's check at Metal3
    * - 1121.35, 2051.6 and 2053.7
      - ``u_core.u_pipeline.u_policer.u_passed_counter`` SRAM
-     - ``A_DIN[21]``, ``A_BIST_DIN[21]``, 14 um
+     - ``A_DIN[21]``, ``net10338``
      - 214.1
+     - 193.4
    * - 992.66, 1327.4 and 1329.0
      - ``u_core.u_pipeline.u_policer.u_peak_state`` SRAM
-     - ``A_ADDR[2]``, ``A_BIST_ADDR[2]`` and ``[3]``, 48 um
+     - ``A_ADDR[6]``, ``net10403``
      - 221.6
+     - 148.8
 
 Each gate is marked once for each metal from Metal3 up, because the ratio is
-cumulative. Sign-off's antenna check and the kit's own deck pass both, and
-which pin's net reaches each gate was not traced. No diode has been added;
-the README lists them among the known weaknesses.
+cumulative. The pins were found by tracing each gate shape through the kit's
+GDS of the macro to its pin label, and the flow's figures come from
+``check_antennas -net ... -verbose`` on J3's final database (both a probe,
+not kept in the tree). On both nets the required ratio at Metal4 rises to
+the diffusion rule's (14,136 on ``net10403``, 28,272 on ``net10338``): the
+driver joins the net only there, so while Metal3 is made no diffusion
+protects the macro's gate. The flow's check counts the routed wires alone
+and leaves out the macro's own Metal2 behind the pin, which the LEF gives as
+``ANTENNAPARTIALMETALAREA`` (3.91 and 14.38 um2, ratios 19.5 and 71.6 at the
+gate area of 0.20085 um2); with it the two nets come to 212.8 and 220.4,
+next to the stricter deck's figures. Sign-off's antenna check and the kit's
+own deck pass both. No diode has been added; one beside each of the two pins
+would clear them, and a flow that counted the macros' own metal would have
+placed them.
 
 What was not run
 ----------------

@@ -59,13 +59,15 @@ Known weaknesses, none of them measured by sign-off:
   the line is quiet, is checked by the bench for its data and verdict but not
   for its latency.
 - `make antenna-strict` on J3's GDS marks two gates inside SRAMs, which
-  sign-off reads as black boxes: one in the passed-counter SRAM, 14 um from
-  its nearest pins `A_DIN[21]` and `A_BIST_DIN[21]`, and one in the
-  peak-state SRAM, 48 um from `A_ADDR[2]`, `A_BIST_ADDR[2]` and
-  `A_BIST_ADDR[3]`, at cumulative metal ratios of 214.1 and 221.6 against the
-  rule's 200 (Ant.b). Sign-off's antenna check and the kit's own deck pass
-  them; no diode has been added for them, and which pin's net reaches each
-  gate was not traced.
+  sign-off reads as black boxes: the input gates of `A_DIN[21]` of the
+  passed-counter SRAM (net `net10338`) and `A_ADDR[6]` of the peak-state
+  SRAM (`net10403`), at cumulative metal ratios of 214.1 and 221.6 against
+  the rule's 200 (Ant.b). Both nets reach their driver only on Metal4, so
+  while Metal3 is made no diffusion protects the gate. The flow's antenna
+  check reads them at 193.4 and 148.8, because it leaves out the macros' own
+  Metal2 behind the pins (`ANTENNAPARTIALMETALAREA` 3.91 and 14.38 um2 in
+  the macro's LEF); sign-off and the kit's own deck pass them. No diode has
+  been added; one beside each of the two pins would clear them.
 - A set of 1,024 connections whose keys differ in ten key bits other than
   the plain patterns of interface, Lookup, may not fit the table at any way
   count, whatever the placement.
