@@ -250,6 +250,16 @@ in its own output folder, gives::
 with setup +0.491 ns and hold +0.029 ns as in the ``--record`` run, whose
 runs/signoff.csv its record check reads.
 
+``make drc-extra`` runs the main and extra decks on J3's GDS (sha256
+``769ebc26...``, the same file) in a design-rule run of their own, to the
+end::
+
+    PASS  drc          3 of 3 items passed, 6896 s
+            note: not counted: 1076 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+with 863 KLayout rules and the density deck run, the same 1,076 bond-pad
+markers inside the kit's pads not counted as on release 1.0.1.
+
 A stricter antenna deck on J3
 -----------------------------
 
@@ -298,8 +308,8 @@ placed them.
 What was not run
 ----------------
 
-``make drc-extra`` (the kit's extra rule decks, over three hours) has not
-run on J3's GDS. The randomized simulation of the cell buffer and the
-arbiter, and the sweep of the backlog run's read and write times, ran once
-each and are not kept in the tree, and so is the probe of the tree stage.
+The randomized simulation of the cell buffer and the arbiter, and the sweep
+of the backlog run's read and write times, ran once each and are not kept in
+the tree, and neither are the probes of the tree stage and of the antenna
+markers' pins and nets. No diode has been added for the two antenna markers.
 Builds J0, J and J2 are superseded by J3.

@@ -425,7 +425,7 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - +0.029 at the fast corner
      - 0
-     - main decks pass (2,074 s); extra decks left out above 10,000 cells; LVS 25 of 25
+     - main decks pass (2,074 s); extra decks left out above 10,000 cells; make drc-extra: main and extra decks, 863 rules, pass on the same GDS (6,896 s); LVS 25 of 25
      - 441,621
      - :doc:`drain_repair`
    * - J3 stricter antenna deck, make antenna-strict on J3's GDS

@@ -21,9 +21,11 @@ to a filled GDS, built the hand-off views, gave SIGNOFF PASS with `--record`
 (runs/signoff.csv) and passed every own check, exit status 0. Sign-off runs
 the kit's main design-rule decks and leaves the six extra decks out, as a
 design of over 10,000 cells does. `signoff run --release` on J3's database
-gives SIGNOFF PASS (30 passed, runs/drain_repair.rst); `make drc-extra` has
-not run on J3. The layout needs no metal ECO, so the tree holds no ECO script or patch.
-Commits after 11e6142 change documents and run records only.
+gives SIGNOFF PASS (30 passed), and `make drc-extra` runs the main and extra
+decks, 863 rules, on J3's GDS to the end and passes (runs/drain_repair.rst).
+The layout needs no metal ECO, so the tree holds no ECO script or patch.
+Commits after 11e6142 change documents, run records and `make
+antenna-strict`, a report outside the flow.
 
 J3 carries the repairs recorded in
 [runs/drain_repair.rst](runs/drain_repair.rst) and, before them,
@@ -108,7 +110,7 @@ runs/signoff.csv.
 | global routing | no overflow | 0 overflow | flow, route stage |
 | detailed routing | no violations, no opens | 0 router violations; sign-off routing passes (0 of 27,323 nets open) | flow; sign-off routing |
 | antennas, grid, placement, routing layers | clean; no signal wire on TopMetal1 or TopMetal2 | pass | sign-off |
-| DRC | clean, no waiver | main decks pass (1,757 s), Pad.fR markers at the kit's bond pads not counted; the extra decks have not run on J3 | sign-off drc |
+| DRC | clean, no waiver | main decks pass (1,757 s), Pad.fR markers at the kit's bond pads not counted; `make drc-extra`: main and extra decks, 863 rules, pass on the same GDS (6,896 s) | sign-off drc; make drc-extra |
 | LVS | clean | passes, 25 of 25 items | sign-off lvs |
 
 The pending list is empty, so signoff/pending is absent. Run records are in
