@@ -29,6 +29,15 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
+# every cell's header read in the bench runs against the admission rules,
+# and the same check on its tightened bounds, where it must fail
+.PHONY: admission-check admission-check-cases
+admission-check:
+	bash scripts/admission_check.sh
+
+admission-check-cases:
+	bash scripts/admission_check.sh --bad-input
+
 # constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)

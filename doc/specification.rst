@@ -146,11 +146,13 @@ from the entry, so no two entries meet on a port.
    * - 14
      - write-back on port A of the TAT and counter macros
 
-The verdict comes 11 cycles after the header read. With the cycle from the head
-of the FIFO to the header read that makes 12 of the 15 cycles allowed, and the
-spare cycles are kept for wire stages. Every macro output is registered at its
-pins with no logic in front, because the two-port 1024 x 32 macro takes 7.48 ns
-of the 9.645 ns period at the slow corner.
+The verdict comes 11 cycles after the header read. A cell that is counted at the
+head of the FIFO is seen by the arbiter in the next cycle and read in the cycle
+after, so a cell that finds the slot free has its verdict 13 cycles after it
+reached the head, and the other 2 of the 15 cycles allowed are kept for wire
+stages. Every macro output is registered at its pins with no logic in front,
+because the two-port 1024 x 32 macro takes 7.48 ns of the 9.645 ns period at the
+slow corner.
 
 TATs and counters are read at entry + 6 on port B and written back at entry + 14
 on port A. An entry 8 cycles behind therefore reads the address that is being

@@ -402,3 +402,57 @@ exactly, and the non-conforming half 0x678 plus 8 to 24, the cells that can
 take an entry between the pass end and the first data bit, 900 ns after the
 last address bit. A read whose entry waits until the backlog is gone, about 210
 core cycles after the pass end, returns zeros and fails in both phases.
+
+Admission waits
+---------------
+
+Sign-off's bench cannot look inside the design, so ``make admission-check``
+builds the main testbench again with a monitor bound into the core
+(``tb/admission_monitor.sv``) and runs its 12 runs. The monitor follows every
+cell from the cycle in which the core counts it at the head of the input FIFO
+to its header read, and fails a run on any header read later than the rules of
+the interface (Throughput and latency) allow. It takes "the verdict queue and
+the output FIFO can take the cell" from the mover's room and enable, not from
+the mover's own held flag. The verdict is not timed, since it comes a fixed 11
+cycles after the header read (specification, Entry pipeline).
+
+On the RTL of build J3 the check reads 4,483 header reads, and none is late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - cells
+     - largest wait (cycles)
+     - bound met with
+   * - found the slot free
+     - 4,296
+     - 2
+     - 2 cycles to spare
+   * - queued behind another cell
+     - 91
+     - 8
+     - 0 cycles
+   * - held by the verdict queue or output FIFO
+     - 84
+     - 13
+     - 0 cycles
+   * - held behind a host entry
+     - 4
+     - 16
+     - 0 cycles
+   * - first after an initialization pass
+     - 8
+     - 8,022
+     - 0 cycles
+
+Queued cells are read exactly at their bound, which ``make
+admission-check-cases`` relies on: with every bound one cycle shorter
+(``tests/cases/admission_tight.plusargs``) the check must fail, and it does on
+186 cells, 60 of them drain cells of the ``backlog`` run. Only the ``backlog``
+run holds a cell behind a host entry, and ``jtag`` reads no cell. No run has a
+cell that finds the slot free delayed by a host entry started 8 cycles after
+the previous header read. At the line's fastest commits (17.3 core cycles
+apart) such an entry has ended by the time the next cell is seen, so the
+one cycle by which the specification (Entry pipeline, Admission) lets it delay
+that cell never occurs.

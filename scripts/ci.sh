@@ -1,5 +1,5 @@
 #!/bin/bash
-# Checks run on every landing: model, lock, design, bench, mutants, flow to placement and scan stitching
+# Checks run on every landing: model, lock, design, bench, mutants, admission waits, flow to placement and scan stitching
 set -euo pipefail
 
 need() {
@@ -22,6 +22,10 @@ tclsh scripts/fingerprint_cases.tcl
 echo "== lock, design, bench, coverage, mutants"
 signoff run signoff/crossbill_upc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+echo "== admission waits in the bench runs, and the check on its tightened bounds"
+make admission-check
+make admission-check-cases
+
 echo "== flow through placement"
 make place
 
@@ -34,4 +38,4 @@ make check-floorplan
 echo "== scan-mode timing on the stitched database"
 make scan scan-timing
 
-echo "7 passed, 0 failed"
+echo "9 passed, 0 failed"

@@ -57,9 +57,10 @@ Known weaknesses, none of them measured by sign-off:
 
 - The arbiter's head-to-verdict assertion counts the wait of a cell only
   when the cell buffer's commit-soon flag was high in the three cycles before
-  the cell became visible. Any other cell, such as a held cell released while
-  the line is quiet, is checked by the bench for its data and verdict but not
-  for its latency.
+  the cell became visible. `make admission-check` times every cell's header
+  read, but outside sign-off, in the same 12 runs, and it takes the verdict's
+  11 cycles after the header read as given. No run has a host entry delay a
+  cell that finds the slot free.
 - `make antenna-strict` on J3's GDS marks two gates inside SRAMs, which
   sign-off reads as black boxes: the input gates of `A_DIN[21]` of the
   passed-counter SRAM (net `net10338`) and `A_ADDR[6]` of the peak-state
@@ -95,7 +96,7 @@ runs/signoff.csv.
 | slew, capacitance | Liberty limits in every mode | no pin over in any mode or corner (46 of 46 items; the 36 pad pins facing the 5 pF board load are judged against their delay tables); the scan-enable tree is judged in capture | sign-off electrical |
 | clock slew | 150 ps at the typical corner | 56.8 ps at most | sign-off clocks |
 | throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
-| head to verdict | at most 15 core cycles for a cell that reaches the head while no other cell's entry holds the slot and the verdict queue and output FIFO can take it; a queued cell waits one slot for each cell ahead, the verdict queue's release, and one host entry where one waits (interface, Throughput and latency) | the arbiter's assertion holds in all 12 bench runs, the `backlog` run across the end of two initialization passes among them (for the cells it counts, see the known weaknesses); no kept run measures the waits of queued cells | sign-off bench |
+| head to verdict | at most 15 core cycles for a cell that reaches the head while no other cell's entry holds the slot and the verdict queue and output FIFO can take it; a queued cell waits one slot for each cell ahead, the verdict queue's release, and one host entry where one waits (interface, Throughput and latency) | the arbiter's assertion holds in all 12 bench runs, the `backlog` run across the end of two initialization passes among them (for the cells it counts, see the known weaknesses); `make admission-check` holds all 4,483 header reads of the 12 runs to the rules, none late, largest waits 2 cycles for a cell that finds the slot free, 8 behind another cell, 13 behind the verdict queue and 16 behind a host entry (test description, Admission waits) | sign-off bench, own check |
 | gate-level bench | every run on both netlists | all 24 items pass on the synthesized and final netlists | sign-off gatesim |
 | equivalence | netlists and RTL | proved with scan held off (3,207 of 3,207 registers) | sign-off equiv |
 | size | at most 40,000 cells (about 20,000 planned) | 17,243 cells in the final netlist, buffers and ties aside, 19,182 from synthesis; 54.4% utilization | sign-off size |
@@ -133,15 +134,18 @@ The pending list is empty, so signoff/pending is absent. Run records are in
 ## Building and checking
 
 The test command is `.ci/run`, which runs `make ci`: the model check, the
-sign-off command's lock, design, bench, coverage and mutant checks, the flow
-through placement, `signoff run --early` on the placed database, the
-floorplan check and the scan-mode timing check on the stitched database.
+sign-off command's lock, design, bench, coverage and mutant checks, the
+admission check and its bad input, the flow through placement, `signoff run
+--early` on the placed database, the floorplan check and the scan-mode timing
+check on the stitched database.
 
 | command | what it does |
 |---|---|
 | `make model` | regenerates the hash rows and the bench's cases |
 | `make model-check` | `make model`, then fails on any change to the committed files, or when the hash rows leave a plain set of 1,024 connections (interface, Lookup) short at 3 to 6 ways; the rows in tests/cases/hash_rows_rank26.sv must fail it |
 | `make bench` | lock, design and bench checks |
+| `make admission-check` | the bench's 12 runs with a monitor in the core that fails any cell's header read later than the admission rules allow; report in build/admission/report.txt (about 90 s) |
+| `make admission-check-cases` | the same runs with every bound one cycle shorter, where the check must fail |
 | `make place` | synthesis, floorplan, macros, scan flops, grid, placement into build/flow |
 | `make scan cts route eco finish gds` | back-end stages after placement |
 | `make signoff` | the whole flow to GDS, the views, the sign-off command with `--record`, and the project's own checks |
