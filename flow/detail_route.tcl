@@ -152,6 +152,7 @@ proc macro_pin_diodes {report} {
   }
   global_route -start_incremental
   set index 0
+  set serial 0
   foreach key $pins {
     lassign $key net_name pin_name
     set net [$block findNet $net_name]
@@ -170,7 +171,12 @@ proc macro_pin_diodes {report} {
     } else {
       set y [expr {[$outline yMax]}]
     }
-    set name macro_pin_diode_[incr index]
+    # a later stage's diodes follow the earlier ones' names
+    incr index
+    set name macro_pin_diode_[incr serial]
+    while {[$block findInst $name] ne "NULL"} {
+      set name macro_pin_diode_[incr serial]
+    }
     set inst [odb::dbInst_create $block $diode $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
