@@ -157,7 +157,8 @@ proc macro_pin_diodes {report} {
     lassign $key net_name pin_name
     set net [$block findNet $net_name]
     set instance_name [join [lrange [split $pin_name /] 0 end-1] /]
-    set macro [$block findInst [string map {\\ {}} $instance_name]]
+    # flattened names keep the escapes of generate-block indices
+    set macro [$block findInst $instance_name]
     if {$net eq "NULL" || $macro eq "NULL"} {
       error "no net $net_name or macro $instance_name for a diode"
     }
