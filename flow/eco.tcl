@@ -242,15 +242,18 @@ proc electrical_misses {stem} {
 }
 
 # The first round repairs the route stage's wires. Where a round leaves a
-# miss on its own extracted wires, the next repairs that, up to three
-# rounds. A net that a round changes is timed on an estimate, so its new
+# miss on its own extracted wires, the next repairs that, up to five
+# rounds. A round's antenna diodes reroute their nets too: on build K two
+# diodes on a BIST address net took two way pins from under the fast
+# corner's 0.38 ns to 0.405 ns, and the third round could only size the
+# driver up. A net that a round changes is timed on an estimate, so its new
 # wire can still miss: a buf_1 that the second round left on 600 um of
 # rerouted wire showed 2.6 ns of slew. The global routes held here no
 # longer reach the pins that the first round added (EST-0026, RSZ-0074),
 # so later rounds estimate from placement.
 set parasitics $::env(RESULTS_DIR)/5_2_route
 set estimate -global_routing
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5} {
   repair_and_route $round $parasitics $estimate
 
   set stem $::env(OBJECTS_DIR)/5_3_eco_$round
