@@ -74,7 +74,7 @@ flops first, so chain 0 holds only line-clock flops, chain 1 passes from the
 line clock to the core clock through the only lockup latch, and chains 2 to 7
 hold core-clock flops.
 
-.. list-table:: Chains of the final netlist of build J3 (closure record of the host entry in a drain)
+.. list-table:: Chains of the final netlists of builds J3 and K3 (run records of the host entry in a drain and of the diodes at SRAM inputs)
    :header-rows: 1
 
    * - chain
@@ -249,7 +249,7 @@ is unloaded, and one capture cycle.
      - 382
      - 19.15 us
    * - head of main
-     - the final netlist of build J3
+     - the final netlist of build K3
      - 382
      - 19.15 us
 
@@ -264,9 +264,9 @@ functional use, since scan leaves the functional state arbitrary.
 netlist in Icarus with the waveform above and checks each chain's length and
 contents; it passes on the final netlists of runs C and D (818 cycles), on
 the netlist of spare-cell trial S's repaired global route (828 cycles) and on
-the final netlists of builds I, I2 and I4 (830 cycles) and of builds J2 and
-J3 (828 cycles). Capture is timed by
-sign-off in its capture mode but not simulated.
+the final netlists of builds I, I2 and I4 (830 cycles) and of builds J2, J3
+and K3 (828 cycles). Capture is timed by sign-off in its capture mode but not
+simulated.
 
 BIST programming notes
 ----------------------
@@ -359,7 +359,7 @@ Mutants
 -------
 
 Sign-off's mutant check changes one statement of the RTL at a time and runs
-the main testbench on each change. On build J3 it caught 27 of 30
+the main testbench on each change. On builds J3 and K3 it caught 27 of 30
 mutants of its draw (90%, 85% needed) and 19 of 20 of its control draw (95%,
 70% needed). None of the four survivors can be told apart at the pins within
 what the interface specification states:
@@ -416,7 +416,8 @@ the output FIFO can take the cell" from the mover's room and enable, not from
 the mover's own held flag. The verdict is not timed, since it comes a fixed 11
 cycles after the header read (specification, Entry pipeline).
 
-On the RTL of build J3 the check reads 4,483 header reads, and none is late:
+On the RTL of builds J3 and K3 the check reads 4,483 header reads, and none is
+late:
 
 .. list-table::
    :header-rows: 1

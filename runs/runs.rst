@@ -438,3 +438,63 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - 20 markers on 4 gate shapes inside two SRAMs, cumulative ratios 214.1 and 221.6 against 200; sign-off antenna passes
      - 441,621
      - :doc:`drain_repair`
+   * - build K, make signoff on a clean checkout
+     - 860e716
+     - stopped in the ECO stage: its first diode reused a name of the route stage's
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run; the route stage placed 6 diodes, 0 SRAM pins left within the margin
+     - not reached
+     - :doc:`antenna_diodes`
+   * - K's ECO stage again from K's routed database (probes)
+     - 51c181f, then ba69d28
+     - stopped on an escaped SRAM name, then SIGNOFF FAIL on electrical alone (two A_BIST_ADDR[8] at 0.405 ns against 0.38 after three rounds)
+     - +0.491 (sign-off core_clk)
+     - 0
+     - +0.053 at the fast corner
+     - 0
+     - main decks pass (1,741 s); LVS 25 of 25
+     - 441,667
+     - :doc:`antenna_diodes`
+   * - build P, ECO stage onward from K's routed database
+     - 6da478d
+     - GDS, views, sign-off with --record: SIGNOFF PASS; own checks pass
+     - +0.491 (sign-off core_clk)
+     - 0
+     - +0.053 at the fast corner
+     - 0
+     - main decks pass (1,585 s); LVS 25 of 25; make antenna-strict: 0 markers
+     - 441,785
+     - :doc:`antenna_diodes`
+   * - build K3, make signoff on a clean checkout
+     - 6da478d
+     - GDS, views, sign-off with --record: SIGNOFF PASS; own checks pass, exit status 0
+     - +0.491 (sign-off core_clk)
+     - 0
+     - +0.053 at the fast corner (sign-off); 432 hold buffers, 1.60%
+     - 0
+     - main decks pass (1,563 s); LVS 25 of 25
+     - 441,785 with 8,201 of spares
+     - :doc:`antenna_diodes`
+   * - K3 release bars, signoff --release on K3's database
+     - 6da478d
+     - the release bars, every check: SIGNOFF PASS (30 passed)
+     - +0.491 (sign-off)
+     - 0
+     - +0.053 at the fast corner
+     - 0
+     - main decks pass (1,729 s); extra decks left out above 10,000 cells; LVS 25 of 25
+     - 441,785
+     - :doc:`antenna_diodes`
+   * - K3 stricter antenna deck, make antenna-strict on K3's GDS
+     - 6da478d (GDS), with scripts/antenna_strict.sh
+     - a report, no verdict
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers (J3: 20 on 4 gate shapes)
+     - 441,785
+     - :doc:`antenna_diodes`

@@ -10,25 +10,27 @@ over SPI. The die has 96 pads and 11 SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed and filled layout of build J3 (runs/drain_repair.rst):
+The picture is the routed and filled layout of build K3 (runs/antenna_diodes.rst):
 pad ring and seal ring, the six macro rows with the four hash ways together
 facing the header logic, the 260 um gap down the middle, and the keep-out at
 the north-east core corner.
 
-The head of main is **signed off** by build J3: one uninterrupted `make
-signoff` on a clean checkout of 11e6142 with `build/` empty, which ran the flow
-to a filled GDS, built the hand-off views, gave SIGNOFF PASS with `--record`
-(runs/signoff.csv) and passed every own check, exit status 0. Sign-off runs
-the kit's main design-rule decks and leaves the six extra decks out, as a
-design of over 10,000 cells does. `signoff run --release` on J3's database
-gives SIGNOFF PASS (30 passed), and `make drc-extra` runs the main and extra
-decks, 863 rules, on J3's GDS to the end and passes (runs/drain_repair.rst).
+The head of main is **signed off** by build K3: one uninterrupted `make
+signoff` on a clean checkout of 6da478d with `build/` empty, which ran the
+flow to a filled GDS, built the hand-off views, gave SIGNOFF PASS with
+`--record` (runs/signoff.csv) and passed every own check, exit status 0.
+Sign-off runs the kit's main design-rule decks and leaves the six extra decks
+out, as a design of over 10,000 cells does. `signoff run --release` on K3's
+database gives SIGNOFF PASS (30 passed), and `make antenna-strict` finds no
+marker on K3's GDS (runs/antenna_diodes.rst). The extra decks of `make
+drc-extra` last passed on J3's GDS; on K3's they have not been run to the end.
 The layout needs no metal ECO, so the tree holds no ECO script or patch.
-Commits after 11e6142 change documents, run records and `make
-antenna-strict`, a report outside the flow.
+The head differs from 6da478d only in documents, run records and the
+admission check, which is outside the flow.
 
-J3 carries the repairs recorded in
-[runs/drain_repair.rst](runs/drain_repair.rst) and, before them,
+K3 carries the diodes at SRAM inputs recorded in
+[runs/antenna_diodes.rst](runs/antenna_diodes.rst), and before them the
+repairs of [runs/drain_repair.rst](runs/drain_repair.rst) and
 [runs/closure_repairs.rst](runs/closure_repairs.rst). RTL freeze was declared
 at commit 470a2d6, and the outline below was derived from that RTL's
 synthesis. A later RTL change needs a reason from a report, a review or a
@@ -61,40 +63,35 @@ Known weaknesses, none of them measured by sign-off:
   read, but outside sign-off, in the same 12 runs, and it takes the verdict's
   11 cycles after the header read as given. No run has a host entry delay a
   cell that finds the slot free.
-- `make antenna-strict` on J3's GDS marks two gates inside SRAMs, which
-  sign-off reads as black boxes: the input gates of `A_DIN[21]` of the
-  passed-counter SRAM (net `net10338`) and `A_ADDR[6]` of the peak-state
-  SRAM (`net10403`), at cumulative metal ratios of 214.1 and 221.6 against
-  the rule's 200 (Ant.b). Both nets reach their driver only on Metal4, so
-  while Metal3 is made no diffusion protects the gate. The flow's antenna
-  check reads them at 193.4 and 148.8, because it leaves out the macros' own
-  Metal2 behind the pins (`ANTENNAPARTIALMETALAREA` 3.91 and 14.38 um2 in
-  the macro's LEF); sign-off and the kit's own deck pass them. No diode has
-  been added; one beside each of the two pins would clear them.
+- Sign-off reads the SRAMs as black boxes and does not see antennas on
+  their gates. The flow puts a diode in front of each SRAM input that comes
+  within 10% of the limit with the macro's own metal, and `make
+  antenna-strict` finds no marker on K3's GDS, but the 10% margin rests on
+  two nets of build J3 alone.
 - A set of 1,024 connections whose keys differ in ten key bits other than
   the plain patterns of interface, Lookup, may not fit the table at any way
   count, whatever the placement.
 
 ## Targets and results
 
-Figures are from build J3 ([runs/drain_repair.rst](runs/drain_repair.rst)):
-`make signoff` at 11e6142 from a clean checkout, with sign-off one corner at a
+Figures are from build K3 ([runs/antenna_diodes.rst](runs/antenna_diodes.rst)):
+`make signoff` at 6da478d from a clean checkout, with sign-off one corner at a
 time on extracted parasitics, 5% derates and the specification's
 uncertainties. Sign-off ran with `--record`; its figures are in
 runs/signoff.csv.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) | setup WNS +0.491 ns at the slow corner in func, bist and jtag, on way 2's tag compare into hit_q | sign-off slack |
+| core clock | 103.68 MHz (9.645 ns) | setup WNS +0.491 ns at the slow corner in func, bist and jtag, on way 3's tag compare into hit_q | sign-off slack |
 | line clock | 77.76 MHz (12.860 ns) | setup and hold met in every mode and corner | sign-off slack |
 | cell bus | 6.4 ns before cell_clk_o | setup and hold met in every mode and corner (+0.830 ns output setup at slow, +0.662 ns output hold at fast) | sign-off slack |
-| hold | met at every corner and mode, scan capture included | +0.029 ns worst (fast corner, shift and capture, `write_sustained[26]` into the sustained-state SRAM's `A_DIN[26]`); hold into the synchronizer first stages is timed in shift and capture (`make scan-timing`) | sign-off slack; make scan-timing |
-| hold buffers | under 8% of cell area | 1.60% (431 cells, 7,067 um2) | make check-physical |
-| skew | 0.6 ns within a domain, per active edge | over every register and SRAM clock pin: core_clk 0.508 (0.427 over the registers alone), line_clk 0.502, tck 0.387 rising / 0.131 falling ns at the slow corner; 0.317, 0.265, 0.173 / 0.064 at the fast corner | make check-physical |
+| hold | met at every corner and mode, scan capture included | +0.053 ns worst (fast corner, shift and capture, `write_nonconforming[1]` into the non-conforming counter SRAM's `A_DIN[1]`); hold into the synchronizer first stages is timed in shift and capture (`make scan-timing`) | sign-off slack; make scan-timing |
+| hold buffers | under 8% of cell area | 1.60% (432 cells, 7,083 um2) | make check-physical |
+| skew | 0.6 ns within a domain, per active edge | over every register and SRAM clock pin: core_clk 0.501 (0.433 over the registers alone), line_clk 0.502, tck 0.389 rising / 0.131 falling ns at the slow corner; 0.319, 0.264, 0.176 / 0.064 at the fast corner | make check-physical |
 | supply current | LEF current-density limits | IR drop 0.45% on VDD (4.83 mV); current density at most 22% of the limits on VDD and 23% on VSS | sign-off ir, make check-physical |
 | power | BIST heaviest, 1.25 factor | BIST 49.38 mW of core power, the heaviest load at the slow corner; sign-off judges the drop at 62.88 mW of core power (1.25 times is 61.72), 74.00 mW with the pads | make load-comparison; sign-off power |
 | slew, capacitance | Liberty limits in every mode | no pin over in any mode or corner (46 of 46 items; the 36 pad pins facing the 5 pF board load are judged against their delay tables); the scan-enable tree is judged in capture | sign-off electrical |
-| clock slew | 150 ps at the typical corner | 56.8 ps at most | sign-off clocks |
+| clock slew | 150 ps at the typical corner | 56.9 ps at most | sign-off clocks |
 | throughput | at least 5.651 Mcell/s | 5.869 Mcell/s (bench workload) | sign-off bench |
 | head to verdict | at most 15 core cycles for a cell that reaches the head while no other cell's entry holds the slot and the verdict queue and output FIFO can take it; a queued cell waits one slot for each cell ahead, the verdict queue's release, and one host entry where one waits (interface, Throughput and latency) | the arbiter's assertion holds in all 12 bench runs, the `backlog` run across the end of two initialization passes among them (for the cells it counts, see the known weaknesses); `make admission-check` holds all 4,483 header reads of the 12 runs to the rules, none late, largest waits 2 cycles for a cell that finds the slot free, 8 behind another cell, 13 behind the verdict queue and 16 behind a host entry (test description, Admission waits) | sign-off bench, own check |
 | gate-level bench | every run on both netlists | all 24 items pass on the synthesized and final netlists | sign-off gatesim |
@@ -109,9 +106,9 @@ runs/signoff.csv.
 | coverage | 90% lines and branches | 98.98% lines, 95.87% branches | sign-off coverage |
 | mutants | 85% caught | 27 of 30 (90%), control draw 19 of 20; survivors 5, 8, 29 and the control's 94 cannot be told apart at the pins (doc/test.rst, Mutants) | sign-off mutants |
 | global routing | no overflow | 0 overflow | flow, route stage |
-| detailed routing | no violations, no opens | 0 router violations; sign-off routing passes (0 of 27,323 nets open) | flow; sign-off routing |
-| antennas, grid, placement, routing layers | clean; no signal wire on TopMetal1 or TopMetal2 | pass | sign-off |
-| DRC | clean, no waiver | main decks pass (1,757 s), Pad.fR markers at the kit's bond pads not counted; `make drc-extra`: main and extra decks, 863 rules, pass on the same GDS (6,896 s) | sign-off drc; make drc-extra |
+| detailed routing | no violations, no opens | 0 router violations; sign-off routing passes (0 of 27,327 nets open) | flow; sign-off routing |
+| antennas, grid, placement, routing layers | clean; no signal wire on TopMetal1 or TopMetal2 | pass; the stricter antenna deck, with the SRAMs' insides, gives 0 markers (J3: 20) | sign-off; make antenna-strict |
+| DRC | clean, no waiver | main decks pass (1,563 s), Pad.fR markers at the kit's bond pads not counted; `make drc-extra` (main and extra decks, 863 rules) passed on J3's GDS (6,896 s) and has not been run to the end on K3's | sign-off drc; make drc-extra |
 | LVS | clean | passes, 25 of 25 items | sign-off lvs |
 
 The pending list is empty, so signoff/pending is absent. Run records are in
@@ -197,9 +194,9 @@ the spares.
 
 ![spare groups](runs/spares.png)
 
-The picture is build J3's final layout with the spare groups in red, fill
-and wires hidden (runs/drain_repair.rst). On J3 the spares are 656 cells
-and 8,201 um2, 1.89% of the design's 433,420 um2 of standard cells. None is
+The picture is build K3's final layout with the spare groups in red, fill
+and wires hidden (runs/antenna_diodes.rst). On K3 the spares are 656 cells
+and 8,201 um2, 1.89% of the design's 433,584 um2 of standard cells. None is
 in use. The plan puts every cell within 350 um of a spare of every kind, and
-on J3 25 cells lie farther from a spare of some kind
+on K3 25 cells lie farther from a spare of some kind
 (`build/flow/reports/spares_final.rpt` lists them).
