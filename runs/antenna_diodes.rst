@@ -138,11 +138,20 @@ in its own output folder, gives::
 with setup +0.491 ns and hold +0.053 ns as in the ``--record`` run, whose
 runs/signoff.csv its record check reads.
 
+``make drc-extra`` ran the main and extra decks, 863 rules and the density
+deck, to the end on build P's GDS, whose ``scripts/gds_digest.py`` digest
+(``90b193a2...``) is K3's::
+
+    PASS  drc          3 of 3 items passed, 6294 s
+            note: not counted: 1076 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The 1,076 bond-pad markers inside the kit's pads are the same as on J3.
+
 What was not run
 ----------------
 
 The trial on J3's routed database and the three reruns of K's ECO stage
-were probes, not kept. ``make drc-extra``, the kit's extra decks, has not
-been run to the end on K3's GDS; it last passed on J3's. The 10% margin was set from J3's two nets, whose
+were probes, not kept. ``make drc-extra`` ran on P's GDS, not on K3's
+file itself, whose bytes differ only in the dates. The 10% margin was set from J3's two nets, whose
 figures from the flow with the macro's own metal (212.8 and 220.4) lay
 within 1.2 of the stricter deck's. No other margin was tried.

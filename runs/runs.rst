@@ -485,7 +485,7 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - +0.053 at the fast corner
      - 0
-     - main decks pass (1,729 s); extra decks left out above 10,000 cells; LVS 25 of 25
+     - main decks pass (1,729 s); extra decks left out above 10,000 cells; make drc-extra on P's GDS (K3's but for its dates): main and extra decks, 863 rules, pass (6,294 s); LVS 25 of 25
      - 441,785
      - :doc:`antenna_diodes`
    * - K3 stricter antenna deck, make antenna-strict on K3's GDS

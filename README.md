@@ -22,11 +22,11 @@ flow to a filled GDS, built the hand-off views, gave SIGNOFF PASS with
 Sign-off runs the kit's main design-rule decks and leaves the six extra decks
 out, as a design of over 10,000 cells does. `signoff run --release` on K3's
 database gives SIGNOFF PASS (30 passed), and `make antenna-strict` finds no
-marker on K3's GDS (runs/antenna_diodes.rst). The extra decks of `make
-drc-extra` last passed on J3's GDS; on K3's they have not been run to the end.
-The layout needs no metal ECO, so the tree holds no ECO script or patch.
-The head differs from 6da478d only in documents, run records and the
-admission check, which is outside the flow.
+marker on K3's GDS (runs/antenna_diodes.rst). `make drc-extra` runs the main
+and extra decks, 863 rules, to the end and passes on build P's GDS, which
+differs from K3's only in its dates. The layout needs no metal ECO, so the
+tree holds no ECO script or patch. The head differs from 6da478d only in
+documents, run records and the admission check, which is outside the flow.
 
 K3 carries the diodes at SRAM inputs recorded in
 [runs/antenna_diodes.rst](runs/antenna_diodes.rst), and before them the
@@ -108,7 +108,7 @@ runs/signoff.csv.
 | global routing | no overflow | 0 overflow | flow, route stage |
 | detailed routing | no violations, no opens | 0 router violations; sign-off routing passes (0 of 27,327 nets open) | flow; sign-off routing |
 | antennas, grid, placement, routing layers | clean; no signal wire on TopMetal1 or TopMetal2 | pass; the stricter antenna deck, with the SRAMs' insides, gives 0 markers (J3: 20) | sign-off; make antenna-strict |
-| DRC | clean, no waiver | main decks pass (1,563 s), Pad.fR markers at the kit's bond pads not counted; `make drc-extra` (main and extra decks, 863 rules) passed on J3's GDS (6,896 s) and has not been run to the end on K3's | sign-off drc; make drc-extra |
+| DRC | clean, no waiver | main decks pass (1,563 s), Pad.fR markers at the kit's bond pads not counted; `make drc-extra`: main and extra decks, 863 rules, pass on build P's GDS, the same as K3's but for its dates (6,294 s) | sign-off drc; make drc-extra |
 | LVS | clean | passes, 25 of 25 items | sign-off lvs |
 
 The pending list is empty, so signoff/pending is absent. Run records are in
