@@ -596,7 +596,10 @@ Power
 
 The core ring and straps are on TopMetal1 and TopMetal2, Metal1 rails run in
 the rows, and Metal5 stripes cross every SRAM to reach its Metal4 VDD!,
-VDDARRAY! and VSS! pins. Signal routing uses Metal1 to Metal5. The grid is fed
+VDDARRAY! and VSS! pins. The VDD and VSS rings are 10 um wide and stand 5 um
+apart, 2.5 um outside the core, since TopMetal2 lines wider than 5 um need
+5 um of space over a parallel run of more than 50 um (kit layout rules,
+TopMetal2, TM2.bR). Signal routing uses Metal1 to Metal5. The grid is fed
 only at the four core VDD and four VSS pads.
 
 The static IR drop limit is 2% of 1.08 V a rail, 21.6 mV, at 1.25 times the

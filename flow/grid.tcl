@@ -16,9 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core ring and straps on the two top metals, Metal1 rails in the rows.
 # The ring is tied to the core supply bus of the pad ring at every pad,
-# and that bus is fed by the VDD and VSS pads alone.
+# and that bus is fed by the VDD and VSS pads alone. The two rings stand
+# 5 um apart: on TopMetal2, lines wider than 5 um with a parallel run of
+# more than 50 um need 5 um of space (the kit's layout rules, TopMetal2,
+# TM2.bR). The ring takes 27.5 um outside the core: 2.5 um offset, two
+# 10 um rings and the 5 um space.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 2.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring

@@ -190,4 +190,4 @@ macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.25
 # feed points on the core rings beside the VDD and VSS pads, as the grid
 # stage writes them to reports/grid_sources.toml
 sources.VDD = [["TopMetal2", 1672.000, 327.820], ["TopMetal1", 2552.300, 1301.000], ["TopMetal2", 930.000, 2548.760], ["TopMetal1", 327.700, 1301.000]]
-sources.VSS = [["TopMetal2", 1765.000, 340.820], ["TopMetal1", 2539.300, 1394.000], ["TopMetal2", 1022.000, 2535.760], ["TopMetal1", 340.700, 1394.000]]
+sources.VSS = [["TopMetal2", 1765.000, 342.820], ["TopMetal1", 2537.300, 1394.000], ["TopMetal2", 1022.000, 2533.760], ["TopMetal1", 342.700, 1394.000]]
