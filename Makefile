@@ -38,6 +38,15 @@ admission-check:
 admission-check-cases:
 	bash scripts/admission_check.sh --bad-input
 
+# one-line faults that the bench must catch, and one that it cannot see,
+# where the check must fail
+.PHONY: named-mutants named-mutants-cases
+named-mutants:
+	bash scripts/named_mutants.sh
+
+named-mutants-cases:
+	bash scripts/named_mutants.sh --bad-input
+
 # constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)

@@ -146,6 +146,17 @@ ANTENNA_STRICT_OUT ?= build/antenna_strict
 antenna-strict:
 	bash scripts/antenna_strict.sh $(FINAL_GDS) $(ANTENNA_STRICT_OUT)
 
+# Spacing beside wide lines on the final GDS, with two wide lines side by
+# side counted as the kit's rules state, and the same check on pairs of
+# lines that break every rule, where it must fail
+WIDE_SPACING_OUT ?= build/wide_spacing
+.PHONY: wide-spacing wide-spacing-cases
+wide-spacing:
+	bash scripts/wide_spacing.sh $(FINAL_GDS) $(WIDE_SPACING_OUT)
+
+wide-spacing-cases:
+	bash scripts/wide_spacing.sh --bad-input build/wide_spacing_cases
+
 # Endpoints under each timing exception by class and mode, against the
 # count of sign-off's exceptions check
 EXCEPTION_ODB ?= $(FINAL_ODB)

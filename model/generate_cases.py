@@ -1244,6 +1244,18 @@ def delineation_build(nonces):
     dropped.append(data(second, error_bits=(0, 39)))
     probes.append(pause())
     passed += [data(second if index % 2 else first) for index in range(10)]
+
+    # Three more losses, each followed by a hunt on a header at another byte alignment of the
+    # line word. Cells with errored headers after a loss go by unseen in HUNT and set the
+    # alignment; the seventh cell from the hunted one passes in SYNC.
+    for alignment in (3, 0, 1):
+        for index, bits in enumerate(errors):
+            dropped.append(data(first if index % 2 else second, error_bits=bits))
+        while case.stream.byte_count() % 4 != alignment:
+            data(second, error_bits=(6, 13))
+        hunted_again += [data(second if index % 2 else first) for index in range(7)]
+        probes.append(pause())
+        passed += [data(first), data(second)]
     case.end_segment()
     case.idle_loop()
 
@@ -1295,8 +1307,10 @@ def delineation():
         raise AssertionError("delineation: no stream free of false headers where the delineator hunts")
     result = case.result
     case.check_delineation(result, case.cells_passed)
-    assert (result.corrected, result.discarded, result.losses) == (4, 14, 1), (result.corrected, result.discarded)
-    assert case.probe_states == ["PRESYNC", "SYNC", "HUNT", "SYNC"], case.probe_states
+    assert (result.corrected, result.discarded, result.losses) == (4, 35, 4), (result.corrected, result.discarded)
+    assert case.probe_states == ["PRESYNC", "SYNC", "HUNT", "SYNC", "SYNC", "SYNC", "SYNC"], case.probe_states
+    alignments = [start % 4 for start in result.hunt_starts]
+    assert alignments == [2, 2, 2, 3, 0, 1], alignments
     cells = case.cells_passed
     case.flow(cells, case.timeline.new_epoch())
     case.fate(cells)
@@ -1311,11 +1325,11 @@ def delineation():
         verdicts = [cell.verdict for cell in cells if cell.key in (case.keys_used[f"fixed{way}"], case.keys_used[f"broken{way}"])]
         assert verdicts == ["pass", "discard"], (way, verdicts)
     case.expect_connections(1, case.connections_used)
-    case.expect_registers(1, hec_corrected=4, hec_discards=14, losses=1)
+    case.expect_registers(1, hec_corrected=4, hec_discards=35, losses=4)
     case.expect_status(1, 0x0F)
     for slot, word in case.raw_slots:
         case.read(1, m.table_address(*slot), word)
-    assert case.final_errors(hec_discards=14, losses=1) == (0xEE, 0xFF)
+    assert case.final_errors(hec_discards=35, losses=4) == (0xEE, 0xFF)
     return case
 
 

@@ -331,6 +331,7 @@ class Delineation:
         self.losses = 0
         self.state_at = {}
         self.hunt_words = []
+        self.hunt_starts = []
         self.final_state = None
 
 
@@ -340,7 +341,7 @@ def delineate(stream, start_entry, end_entry, state="HUNT", boundary=None, previ
 
     In SYNC at the start, boundary is the byte offset of the next header. Passed cells come back
     keyed by header offset with their corrected header and descrambled payload; hunt_words lists
-    the entries checked in HUNT.
+    the entries checked in HUNT and hunt_starts the byte offset of each header that a hunt found.
     """
     result = Delineation()
     descrambler = Descrambler()
@@ -377,6 +378,7 @@ def delineate(stream, start_entry, end_entry, state="HUNT", boundary=None, previ
             state = "PRESYNC"
             good = 0
             cell_start = base - 4 + found
+            result.hunt_starts.append(cell_start)
             keep = False
             payload = bytearray()
             lane = found + 1

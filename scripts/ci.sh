@@ -1,5 +1,5 @@
 #!/bin/bash
-# Checks run on every landing: model, lock, design, bench, mutants, admission waits, flow to placement and scan stitching
+# Checks run on every landing: model, lock, design, bench, mutants, named faults, admission waits, wide-line spacing cases, flow to placement and scan stitching
 set -euo pipefail
 
 need() {
@@ -8,7 +8,7 @@ need() {
   done
 }
 
-need python3 tclsh verilator yosys openroad signoff make git
+need python3 tclsh verilator yosys openroad signoff make git klayout rsync
 
 mkdir -p build
 export TMPDIR=/tmp
@@ -26,6 +26,13 @@ echo "== admission waits in the bench runs, and the check on its tightened bound
 make admission-check
 make admission-check-cases
 
+echo "== named one-line faults, and the check on a fault that no output shows"
+make named-mutants
+make named-mutants-cases
+
+echo "== spacing beside wide lines on its cases"
+make wide-spacing-cases
+
 echo "== flow through placement"
 make place
 
@@ -38,4 +45,4 @@ make check-floorplan
 echo "== scan-mode timing on the stitched database"
 make scan scan-timing
 
-echo "9 passed, 0 failed"
+echo "12 passed, 0 failed"

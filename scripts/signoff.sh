@@ -36,6 +36,7 @@ run_check scan_timing make scan-timing SCAN_TIMING_ODB=build/flow/6_final.odb
 run_check bsdl python3 scripts/bsdl_check.py
 run_check bist scripts/bist_sim.sh build/flow/6_final.v
 run_check physical make check-physical
+run_check wide_spacing make wide-spacing
 run_check clock_nets make clock-nets
 run_check spares make spares-report
 run_check loads make load-comparison

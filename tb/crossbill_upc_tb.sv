@@ -1154,6 +1154,25 @@ module crossbill_upc_tb;
     jtag_reset();
     check_idcode("Test-Logic-Reset");
 
+    // trst_n_i in the middle of a data scan resets the controller itself:
+    // after it, TMS low for one TCK leads to Run-Test/Idle and not on in Shift-DR
+    jtag_instruction(IR_BYPASS);
+    jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+    #1.0;
+    if (tdo_o !== 1'b0) begin
+      fail($sformatf("tdo_o is %b in Shift-DR with BYPASS holding 0, before trst_n_i", tdo_o));
+    end
+    trst_n_i = 1'b0;
+    #50.0;
+    check_tdo_released("trst_n_i low in Shift-DR");
+    trst_n_i = 1'b1;
+    jtag_clock(1'b0, 1'b0, unused);
+    check_tdo_released("Run-Test/Idle after trst_n_i in Shift-DR");
+    check_idcode("trst_n_i in Shift-DR");
+
     // SAMPLE with both functional clocks held low and known input values
     jtag_instruction(IR_SAMPLE);
     monitor_enabled = 1'b0;
