@@ -403,6 +403,44 @@ take an entry between the pass end and the first data bit, 900 ns after the
 last address bit. A read whose entry waits until the backlog is gone, about 210
 core cycles after the pass end, returns zeros and fails in both phases.
 
+Named faults
+------------
+
+``make named-mutants`` puts each one-line fault of
+``tests/cases/named_mutants.tsv`` into a scratch copy of the sources and runs
+sign-off's bench stage there, which judges only the pins of ``crossbill_upc``.
+The copy without a fault must pass and each fault must fail a run.
+``make named-mutants-cases`` runs the same check on a fault that no output can
+show (``tests/cases/named_mutants_inert.tsv``), where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - the run that fails, and on what
+   * - ``hunt_alignment_0``
+     - the hunt takes alignment 1's syndrome for alignment 0's
+       (``rtl/upc_delineator.sv``, line 143)
+     - ``delineation``: the state probes after the hunts at alignments 0 and 1
+       read PRESYNC where SYNC is expected, and the two cells after the first
+       of them are not delivered
+   * - ``tap_trst_state``
+     - ``trst_n_i`` leaves the controller's state alone
+       (``rtl/upc_tap.sv``, line 74)
+     - ``jtag``: after ``trst_n_i`` in Shift-DR and one TCK with TMS low, TDO is
+       driven where Run-Test/Idle releases it, and IDCODE reads ffffffff
+
+Both faults passed every run before two changes to the bench. Every hunt of the
+``delineation`` run found its header at byte alignment 2 of the line word, and
+the first fault only moves the hunt at alignments 0 and 1. That run now loses
+delineation three more times, each time after the cells it expects, and hunts
+on headers at alignments 3, 0 and 1; the case generator asserts the alignments
+of all six hunts and the seven state probes. The ``jtag`` run pulsed
+``trst_n_i`` only with the controller in Run-Test/Idle, where the second fault
+changes nothing; it now also pulses it in Shift-DR, after checking that TDO is
+driven there.
+
 Admission waits
 ---------------
 
@@ -416,8 +454,9 @@ the output FIFO can take the cell" from the mover's room and enable, not from
 the mover's own held flag. The verdict is not timed, since it comes a fixed 11
 cycles after the header read (specification, Entry pipeline).
 
-On the RTL of builds J3 and K3 the check reads 4,483 header reads, and none is
-late:
+On the RTL of builds J3, K3 and M, with the bench whose ``delineation`` run
+hunts at every alignment (Named faults), the check reads 4,489 header reads,
+and none is late:
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +466,7 @@ late:
      - largest wait (cycles)
      - bound met with
    * - found the slot free
-     - 4,296
+     - 4,302
      - 2
      - 2 cycles to spare
    * - queued behind another cell

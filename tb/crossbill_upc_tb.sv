@@ -1119,6 +1119,19 @@ module crossbill_upc_tb;
     end
   endtask
 
+  // trst_n_i low for 50 ns with TCK still, then one TCK with TMS low, which
+  // leads from Test-Logic-Reset to Run-Test/Idle, and an IDCODE scan from there
+  task automatic trst_pulse(input string where);
+    logic unused;
+    trst_n_i = 1'b0;
+    #50.0;
+    check_tdo_released({"trst_n_i low ", where});
+    trst_n_i = 1'b1;
+    jtag_clock(1'b0, 1'b0, unused);
+    check_tdo_released({"Run-Test/Idle after trst_n_i ", where});
+    check_idcode({"trst_n_i ", where});
+  endtask
+
   task automatic scenario_jtag();
     logic [127:0] captured;
     logic [127:0] pattern;
@@ -1144,12 +1157,7 @@ module crossbill_upc_tb;
     end
 
     // trst_n_i and the TMS reset both return to IDCODE
-    trst_n_i = 1'b0;
-    #50.0;
-    check_tdo_released("trst_n_i low");
-    trst_n_i = 1'b1;
-    jtag_clock(1'b0, 1'b0, unused);
-    check_idcode("a second trst_n_i");
+    trst_pulse("in Run-Test/Idle");
     jtag_instruction(IR_BYPASS);
     jtag_reset();
     check_idcode("Test-Logic-Reset");
@@ -1165,13 +1173,7 @@ module crossbill_upc_tb;
     if (tdo_o !== 1'b0) begin
       fail($sformatf("tdo_o is %b in Shift-DR with BYPASS holding 0, before trst_n_i", tdo_o));
     end
-    trst_n_i = 1'b0;
-    #50.0;
-    check_tdo_released("trst_n_i low in Shift-DR");
-    trst_n_i = 1'b1;
-    jtag_clock(1'b0, 1'b0, unused);
-    check_tdo_released("Run-Test/Idle after trst_n_i in Shift-DR");
-    check_idcode("trst_n_i in Shift-DR");
+    trst_pulse("in Shift-DR");
 
     // SAMPLE with both functional clocks held low and known input values
     jtag_instruction(IR_SAMPLE);
