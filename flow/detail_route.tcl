@@ -1,21 +1,36 @@
 # Detailed route with antenna repair rounds, shared by the route and ECO stages
 
 # Antennas that the detailed routes still break get diodes, and the
-# changed nets are routed again, at most three times. The router reads
-# back wires that OpenRCX has extracted in the same session as
-# non-orthogonal (DRT-1010), so no extraction may come before this.
+# changed nets are routed again, at most three times. SRAM inputs within
+# the margin with the macro's own metal then get diodes of their own
+# (macro_pin_diodes). Routing those diodes can move other nets into a
+# macro pin, so both repairs take turns until a turn adds no SRAM diode,
+# at most three turns. The router reads back wires that OpenRCX has
+# extracted in the same session as non-orthogonal (DRT-1010), so no
+# extraction may come before this.
 proc route_with_antenna_rounds {drc_report antenna_report args} {
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 {*}$args
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
+  set turn 0
+  while {1} {
+    set turn_rounds 0
+    while {[check_antennas] && $turn_rounds < 3} {
+      repair_antennas sg13g2_antennanp -iterations 1
+      detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+      incr turn_rounds
+      incr rounds
+    }
+    incr turn
+    set macro_report $antenna_report.macro_pins[expr {$turn > 1 ? "_$turn" : ""}]
+    if {![macro_pin_diodes $macro_report]} {
+      break
+    }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    incr rounds
-  }
-  if {[macro_pin_diodes $antenna_report.macro_pins]} {
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    if {[llength [macro_pins_over_limit $antenna_report.macro_pins_after]]} {
-      error "macro pins still over the antenna limit after their diodes: see $antenna_report.macro_pins_after"
+    if {$turn == 3} {
+      if {[llength [macro_pins_over_limit $antenna_report.macro_pins_after]]} {
+        error "macro pins still over the antenna limit after their diodes: see $antenna_report.macro_pins_after"
+      }
+      break
     }
   }
   check_antennas -report_file $antenna_report
@@ -29,7 +44,7 @@ proc route_with_antenna_rounds {drc_report antenna_report args} {
     }
   }
   close $report
-  puts "Detailed route: $violations violations after $rounds antenna rounds"
+  puts "Detailed route: $violations violations after $rounds antenna rounds and $turn turns of SRAM-input diodes"
   check_open_nets
 }
 
