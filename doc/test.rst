@@ -74,7 +74,7 @@ flops first, so chain 0 holds only line-clock flops, chain 1 passes from the
 line clock to the core clock through the only lockup latch, and chains 2 to 7
 hold core-clock flops.
 
-.. list-table:: Chains of the final netlists of builds J3 and K3 (run records of the host entry in a drain and of the diodes at SRAM inputs)
+.. list-table:: Chains of the final netlists of builds J3, K3 and R (run records of the host entry in a drain, of the diodes at SRAM inputs and of the core ring spacing)
    :header-rows: 1
 
    * - chain
@@ -359,7 +359,7 @@ Mutants
 -------
 
 Sign-off's mutant check changes one statement of the RTL at a time and runs
-the main testbench on each change. On builds J3 and K3 it caught 27 of 30
+the main testbench on each change. On builds J3, K3 and R it caught 27 of 30
 mutants of its draw (90%, 85% needed) and 19 of 20 of its control draw (95%,
 70% needed). None of the four survivors can be told apart at the pins within
 what the interface specification states:
@@ -454,7 +454,7 @@ the output FIFO can take the cell" from the mover's room and enable, not from
 the mover's own held flag. The verdict is not timed, since it comes a fixed 11
 cycles after the header read (specification, Entry pipeline).
 
-On the RTL of builds J3, K3 and M, with the bench whose ``delineation`` run
+On the RTL of builds J3, K3 and R, with the bench whose ``delineation`` run
 hunts at every alignment (Named faults), the check reads 4,489 header reads,
 and none is late:
 

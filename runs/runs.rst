@@ -498,3 +498,63 @@ otherwise. Placement figures use estimated parasitics and ideal clocks.
      - 0 markers (J3: 20 on 4 gate shapes)
      - 441,785
      - :doc:`antenna_diodes`
+   * - K3 rebuilt, make gds on a clean checkout, then make wide-spacing
+     - de3c109
+     - GDS with K3's digest (90b193a2...); spacing beside wide lines: FAIL, 2 markers
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - TM2.bR between the 10 um core rings 3 um apart, south and north sides; the kit's deck with its recommended rules (TopMetal2 table) passes the same GDS
+     - 441,785
+     - :doc:`ring_spacing`
+   * - build Q, make signoff on a clean checkout
+     - 0f7ac4d
+     - stopped in the route stage: after the SRAM-input diodes, A_WEN and A_MEN of the sustained-state SRAM broke the antenna rule (232.7 against 200)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - :doc:`ring_spacing`
+   * - Q2, Q's route stage again with turns of antenna repair (probe)
+     - 0f7ac4d with c158c7c's flow/detail_route.tcl
+     - GDS; make wide-spacing passes; make antenna-strict: 0 markers
+     - +0.390 (flow, after ECO)
+     - 0
+     - +0.055 at the fast corner (flow)
+     - 0
+     - not run by sign-off; GDS digest equal to R's
+     - not counted
+     - :doc:`ring_spacing`
+   * - build R, make signoff on a clean checkout
+     - c158c7c
+     - GDS, views, sign-off with --record: SIGNOFF PASS; own checks pass, wide spacing among them, exit status 0
+     - +0.390 (sign-off core_clk)
+     - 0
+     - +0.055 at the fast corner (sign-off); 429 hold buffers, 1.59%
+     - 0
+     - main decks pass (1,829 s); LVS 25 of 25; 0 markers of spacing beside wide lines
+     - 441,645 with 8,201 of spares
+     - :doc:`ring_spacing`
+   * - R release bars, signoff --release on R's database
+     - c158c7c
+     - the release bars, every check: SIGNOFF PASS (30 passed)
+     - +0.390 (sign-off)
+     - 0
+     - +0.055 at the fast corner
+     - 0
+     - main decks pass (2,352 s); extra decks left out above 10,000 cells; LVS 25 of 25
+     - 441,645
+     - :doc:`ring_spacing`
+   * - R extra decks, make drc-extra on Q2's GDS (R's but for its dates)
+     - c158c7c (GDS)
+     - main and extra decks to the end: pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - main and extra decks, 863 rules, pass (8,471 s); 1,076 Pad.fR markers inside the kit's pads not counted
+     - 441,645
+     - :doc:`ring_spacing`
